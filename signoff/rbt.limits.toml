@@ -3,7 +3,7 @@
 # hold also at FF.
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 instances
+cells = 100000                  # twice the planned 50,000 instances
 
 [limits]
 ir_drop_pct = 2.4               # 3% per rail at 1.25 x virus power, judged at 1 x virus power
@@ -14,8 +14,10 @@ top_supply_layer = "M9"         # M8 and M9 carry power from the bumps
 
 [power]
 workload = "test=virus"         # the power virus run of the bench
+from_ns = "virus_start_ns"      # steady virus traffic only, not fill and drain
+to_ns = "virus_end_ns"
 corner = "SS"
-macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x28 = 0.8 }   # one access per cycle
+macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x28 = 0.8 }   # one access per cycle, on top of Liberty's own
 
 # Clocks
 [[timing.clock]]
@@ -77,3 +79,8 @@ min = 990
 [[goal]]
 figure = "bench_notifications_per_kcycle"
 min = 990
+
+# Outline at RTL freeze: 52% starting utilization, 1.4 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 25000
