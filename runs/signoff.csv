@@ -14,7 +14,7 @@ rbt,exceptions,8
 rbt,hold_slack_ns,-0.036359
 rbt,max_delays_ns,1.176
 rbt,period_ns,1.176
-rbt,power_mw,74.8258
+rbt,power_mw,77.52
 rbt,setup_slack_ns,0.006087
 rbt,synth_cells,48406
 rbt,timed_endpoints,41872
