@@ -17,6 +17,11 @@ Putty-RBT interface            ports, formats, handshakes, surface states,
                                outcomes where requests meet
 Putty-RBT integration notes    package, clock, reset, test and hand-off notes
                                for chip integration
+Putty-RBT pin order            every pin with its direction, interface, edge,
+                               layer, position and budget
+Putty-RBT virus IR report      power, bumps, static drop per rail with maps,
+                               worst points and the hot spot under the power
+                               virus
 Putty-RBT design review        review findings with their fixes and the runs
                                that cover them
 Putty-RBT protocol models      Murphi models of the epoch protocol and the

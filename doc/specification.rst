@@ -592,14 +592,48 @@ lifetime, from allocation to free, of SB_DEPTH cycles. Barriers of eight
 surfaces keep the lookups at one per cycle for lifetimes up to eight times
 longer.
 
-The estimate at a depth of 32 is about 8,500 flops (the table of section 2)
-and 44,000 other cells, about 3,700 of them hold buffers on SRAM inputs. That
-is about 7,200 um2 of standard cells with scan flops (SDFHx1 is 0.36 um2) and
-5,970 um2 of macros. The instance count is the ``logic_cells`` figure of the
-synthesized netlist, and SB_DEPTH is set after the first synthesis to come
-nearest to 50,000 instances. The first synthesis gave 38,592 logic cells at a
-depth of 32 and 43,669 at 40, so the depth is 40 (runs/synthesis.rst). The locked ceiling is 100,000 cells. Measured
-counts, areas and timing are recorded in runs/.
+The plan estimated about 8,500 flops (the table of section 2) and 44,000
+other cells at a depth of 32, about 3,700 of them hold buffers on SRAM
+inputs, or about 7,200 um2 of standard cells with scan flops (SDFHx1 is
+0.36 um2) and 5,970 um2 of macros. The instance count is the ``logic_cells``
+figure of the synthesized netlist, which leaves buffers and ties aside, and
+SB_DEPTH is set after the first synthesis to come nearest to 50,000
+instances. The first synthesis gave 38,592 logic cells at a depth of 32 and
+43,669 at 40 (the synthesis record in runs/), so the depth is 40, the
+largest accepted. The block is therefore about 13% below 50,000 instances,
+and no logic is added to reach that figure. The locked ceiling is 100,000
+cells.
+
+The measured counts of the build of commit 646eb30 are listed below. The
+``logic_cells`` and ``synth_cells`` figures are those of sign-off's size
+check in the run ``build/signoff/rbt``. The split of the final database is
+printed by ``scripts/cell_counts.tcl`` from ``build/stages/rbt_synth.v`` and
+``build/stages/final.odb`` of the same build, by the instance names and
+masters that each flow stage gives.
+
+============================================  ======  ==========
+Count                                         Cells   Area (um2)
+============================================  ======  ==========
+synthesized logic cells (``logic_cells``)     43,669
+synthesized standard cells (``synth_cells``)  48,406
+synthesized flops                             9,533
+final logic from synthesis, with ties         48,504  7,278.2
+final clock tree                              1,934   398.7
+final hold buffers                            9,872   719.7
+final port buffers                            288     21.1
+final slew, load and setup buffers            2,291   495.1
+final scan lockup latch                       1       0.2
+final standard cells                          62,890  8,913.1
+taps and row-end taps                         3,883   113.2
+fill and decap                                70,612  6,845.6
+SRAM macros                                   12      5,969.0
+============================================  ======  ==========
+
+The clock tree holds the tree buffers and dummy loads, the local drivers and
+clock gate copies, the delay, root and SRAM clock buffers. The hold buffers
+came to 9,872 against the 3,700 estimated, and the final standard cells take
+8,913 um2 against 7,200. Timing and other measured figures are recorded in
+runs/.
 
 ====================
 14. Protocol models
