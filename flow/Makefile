@@ -33,7 +33,7 @@ RTL_FILES       = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_DIR)/config.
 # run's: its scripts, its settings, and the hash of the stage before it.
 STAGE = $(FLOW_DIR)/scripts/stage.sh
 
-.PHONY: synth floorplan macros pins power scan place chains detail cts shift_hold grt route eco final gds ir timing check check-placed check-cases ci clean_stages
+.PHONY: synth floorplan macros pins power scan place chains detail cts shift_hold grt route eco_func eco_shift eco final gds ir timing check check-placed check-cases ci clean_stages
 
 synth:
 	@mkdir -p $(STAGE_DIR)
@@ -71,6 +71,7 @@ $(eval $(call own_stage,detail,chains))
 # These stages also read the corner helper, which joins their hash but not
 # that of the stages before them.
 cts shift_hold grt route eco final: private COMMON_TCL += $(FLOW_DIR)/scripts/corners.tcl
+cts: private COMMON_TCL += $(FLOW_DIR)/scripts/restitch.tcl
 
 $(eval $(call own_stage,cts,detail))
 # Shift-mode hold after the tree, and swaps on the routed database
@@ -78,8 +79,13 @@ shift_hold: private COMMON_TCL += $(FLOW_DIR)/scripts/hold.tcl $(PROJECT_DIR)/co
 $(eval $(call own_stage,shift_hold,cts))
 $(eval $(call own_stage,grt,shift_hold))
 $(eval $(call own_stage,route,grt))
+
+# Repair rounds on the routed database, one mode each, then swaps
+eco_func eco_shift: private COMMON_TCL += $(FLOW_DIR)/scripts/eco_round.tcl $(FLOW_DIR)/scripts/hold.tcl $(PROJECT_DIR)/constraints/rbt_shift.sdc
+$(eval $(call own_stage,eco_func,route))
+$(eval $(call own_stage,eco_shift,eco_func))
 eco: private COMMON_TCL += $(FLOW_DIR)/scripts/eco_apply.py
-$(eval $(call own_stage,eco,route))
+$(eval $(call own_stage,eco,eco_shift))
 $(eval $(call own_stage,final,eco))
 
 gds: final

@@ -186,8 +186,11 @@ clock_tree_synthesis \
 # The floorplan keeps tree buffers above the leaf level out of the bank
 # pairs' channels and the hot-spot region. Blockages during the tree build
 # doubled the skew, as they push the leaf buffers out too, so only those
-# buffers are moved afterwards, each to the nearest place outside the area
-# that is not on a macro.
+# buffers are moved afterwards. Moving one to the nearest edge of a 42 um
+# channel once put a level-3 buffer below the channel while its parent and
+# children sat in the row gap above: 96 um of detour and 35 ps late at SS
+# on 677 registers. Each buffer therefore goes to the point just outside
+# the area, off the macros, that is nearest to the pins it connects.
 set keep_out {}
 set banks [macros_of fakeram_256x64]
 foreach {west east} $banks {
@@ -215,34 +218,87 @@ proc inside {x y boxes} {
   return 0
 }
 
-set core [$block getCoreArea]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  foreach box $keep_out {
+proc upper_tree_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Pins on the buffer's input and output nets, other than its own
+proc neighbour_points {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend points [[$other getInst] getLocation]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [$box xCenter] [$box yCenter]]
+    }
+  }
+  return $points
+}
+
+proc move_out_of_keep_out {} {
+  global keep_out macro_boxes
+  set core [[ord::get_db_block] getCoreArea]
+  set step [dbu 3.0]
+  set moved 0
+  foreach inst [upper_tree_buffers] {
+    lassign [$inst getLocation] x y
+    set box ""
+    foreach candidate_box $keep_out {
+      if {[inside $x $y [list $candidate_box]]} {
+        set box $candidate_box
+        break
+      }
+    }
+    if {$box eq ""} continue
     lassign $box left bottom right top
-    if {![inside $x $y [list $box]]} continue
-    set step [dbu 3.0]
+
+    # Candidates every 2 um along a ring 3 um outside the area
+    set candidates {}
+    for {set cx [expr {$left - $step}]} {$cx <= $right + $step} {incr cx [dbu 2.0]} {
+      lappend candidates [list $cx [expr {$bottom - $step}]] [list $cx [expr {$top + $step}]]
+    }
+    for {set cy [expr {$bottom - $step}]} {$cy <= $top + $step} {incr cy [dbu 2.0]} {
+      lappend candidates [list [expr {$left - $step}] $cy] [list [expr {$right + $step}] $cy]
+    }
+    set points [neighbour_points $inst]
     set best {}
-    foreach candidate [list [list $x [expr {$bottom - $step}]] [list $x [expr {$top + $step}]] \
-                            [list [expr {$left - $step}] $y] [list [expr {$right + $step}] $y]] {
+    foreach candidate $candidates {
       lassign $candidate cx cy
       if {[inside $cx $cy [concat $keep_out $macro_boxes]]} continue
       if {$cx < [$core xMin] || $cx >= [$core xMax] || $cy < [$core yMin] || $cy >= [$core yMax]} continue
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {![llength $best] || $distance < [lindex $best 0]} {
-        set best [list $distance $cx $cy]
+      set length 0
+      foreach point $points {
+        lassign $point px py
+        incr length [expr {abs($cx - $px) + abs($cy - $py)}]
+      }
+      if {![llength $best] || $length < [lindex $best 0]} {
+        set best [list $length $cx $cy]
       }
     }
-    if {[llength $best]} {
-      $inst setLocation [lindex $best 1] [lindex $best 2]
-      incr moved
+    if {![llength $best]} {
+      puts "CTS: no place outside the keep-out area for [$inst getName]"
+      continue
     }
-    break
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    $inst setPlacementStatus PLACED
+    incr moved
   }
+  return $moved
 }
-puts "CTS: $moved tree buffers moved out of the channels and the hot spot"
+
+puts "CTS: [move_out_of_keep_out] tree buffers moved out of the channels and the hot spot"
 
 # ------------------------------------------------------------------------------
 # SRAM clocks
@@ -375,6 +431,66 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # ------------------------------------------------------------------------------
+# Fabric tree delayed to the core tree's insertion
+# ------------------------------------------------------------------------------
+
+# The fabric tree serves few registers and is about 140 ps shorter than the
+# core tree. In shift mode both carry scan_clk, and every path between them
+# would pay for that skew with hold buffers. BUFx2 stages in front of the
+# fabric root buffer, in the north strip, bring its mean arrival to within
+# 10 ps of the core's at the slow corner.
+proc fabric_gap {} {
+  lassign [clock_arrivals core_clk slow] core_mean
+  lassign [clock_arrivals fabric_clk slow] fabric_mean
+  return [list [expr {$core_mean - $fabric_mean}] $core_mean $fabric_mean]
+}
+
+set fabric_root [$block findInst fabric_clk_root]
+set fabric_delays 0
+proc add_fabric_delay {} {
+  global block db fabric_root fabric_delays delay_master
+  set input [$fabric_root findITerm A]
+  set buffer [odb::dbInst_create $block $delay_master fabric_clk_delay_$fabric_delays]
+  set net [odb::dbNet_create $block fabric_clk_delay_$fabric_delays]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  [$buffer findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}[$fabric_root getLocation]
+  $buffer setPlacementStatus PLACED
+  incr fabric_delays
+}
+
+lassign [fabric_gap] gap core_mean fabric_mean
+puts [format "CTS: fabric tree %.1f ps before the core tree (core %.1f, fabric %.1f)" $gap $core_mean $fabric_mean]
+set stage_delay 0.0
+for {set round 0} {$round < 6 && $gap > 10.0} {incr round} {
+  # The first stage measures a stage's delay, the rest close the gap.
+  set count [expr {$stage_delay > 0 ? max(1, int(round($gap / $stage_delay))) : 1}]
+  for {set index 0} {$index < $count} {incr index} {
+    add_fabric_delay
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [fabric_gap] new_gap core_mean fabric_mean
+  set stage_delay [expr {($gap - $new_gap) / $count}]
+  set gap $new_gap
+  puts [format "CTS: %d fabric delay stages, gap %.1f ps, %.1f ps a stage" $fabric_delays $gap $stage_delay]
+}
+if {$gap < -10.0 || $gap > 10.0} {
+  error [format "CTS: fabric tree %.1f ps off the core tree after %d delay stages" $gap $fabric_delays]
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains by local clock driver
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] restitch.tcl]
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
 
@@ -408,6 +524,15 @@ check_placement -verbose
 estimate_parasitics -placement
 report_cts
 
+# Tree buffers that legalization or repair put back into a channel or the
+# hot spot are moved out once more.
+set moved_again [move_out_of_keep_out]
+if {$moved_again} {
+  puts "CTS: $moved_again tree buffers moved out again"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Tree buffers left in the channels or the hot spot
 set misplaced 0
 foreach inst [$block getInsts] {
@@ -426,6 +551,9 @@ report_clock_latency -clocks core_clk -scenes slow
 report_clock_latency -clocks core_clk -scenes fast
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
-report_stage cts [list tree_buffers_in_keep_out $misplaced]
+report_stage cts [list tree_buffers_in_keep_out $misplaced fabric_delay_stages $fabric_delays]
 
+if {$misplaced} {
+  error "CTS: $misplaced tree buffers in a channel or the hot spot"
+}
 save_stage cts

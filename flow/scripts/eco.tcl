@@ -17,13 +17,13 @@ file mkdir $reports
 # crashes in the router's callback). It re-estimates the nets of each
 # swapped cell, so the extracted wires are read again for the reports.
 read_corner_libraries
-read_db $stages/route.odb
+read_db $stages/eco_shift.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 global_route -start_incremental
 foreach corner {slow fast} {
-  read_spef -corner $corner $stages/route.spef
+  read_spef -corner $corner $stages/eco_shift.spef
 }
 set ::clock_tree_built 1
 read_constraints
@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $swapped cells swapped between LVT and SLVT"
 foreach corner {slow fast} {
-  read_spef -corner $corner $stages/route.spef
+  read_spef -corner $corner $stages/eco_shift.spef
 }
 
 # The router's incremental mode removed the wires of every swapped cell's
@@ -74,7 +74,7 @@ foreach corner {slow fast} {
 # a plain session of their own, and that is the stage's database.
 save_stage eco_swaps
 exec openroad -python -exit [file join [file dirname [info script]] eco_apply.py] \
-  $stages/route.odb $stages/eco_swaps.odb $stages/eco.odb >@ stdout 2>@ stderr
+  $stages/eco_shift.odb $stages/eco_swaps.odb $stages/eco.odb >@ stdout 2>@ stderr
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -36,10 +36,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # ------------------------------------------------------------------------------
 
 # Congestion does not stop the stage here: the database and its reports are
-# written first, and the stage fails at its end while overflow remains.
+# written first, and the stage fails at its end while overflow remains. The
+# tightest spots lie over the banks, where only M6 runs east-west between
+# the power straps: ten iterations left three overflows on M4 and M6 over
+# bank 2 (x 82 to 88, y 35), and thirty cleared them.
 pin_access
 tee -file $reports/grt_congestion.rpt [list \
-  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/grt_overflow.rpt -verbose]
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/grt_overflow.rpt -verbose]
 
 proc total_overflow {file} {
   set channel [open $file]

@@ -17,6 +17,7 @@ chains=${CHAINS:-$stages/scan_chains.txt}
 db=${DB:-$stages/final.odb}
 floorplan=${FLOORPLAN:-$stages/floorplan.odb}
 unbuilt_db=${UNBUILT_DB:-$stages/detail.odb}
+tree_db=${TREE_DB:-$stages/cts.odb}
 workload_saif=${WORKLOAD_SAIF:-build/checks/power_ratio/workload.saif}
 power_netlist=${POWER_NETLIST:-$netlist}
 
@@ -68,6 +69,19 @@ if [ -f $unbuilt_db ]; then
     $checks/clock_tree --db $unbuilt_db --allow-estimate --work $work/clock_tree
 else
   prepare_failed clock_tree "missing $unbuilt_db"
+fi
+
+# ------------------------------------------------------------------------------
+# clock_tree: one register clocked through twelve buffers after the tree
+# ------------------------------------------------------------------------------
+
+# The mean stays under the limit, so only the latest-arrival rule fails it.
+if CASE_DB=$tree_db CASE_OUT=$work/late_pin.odb openroad -exit -no_init -threads 2 $checks/case_late_pin.tcl \
+     > $work/case_late_pin.log 2>&1 && [ -f $work/late_pin.odb ]; then
+  expect_fail clock_tree_latest "latest arrival" \
+    $checks/clock_tree --db $work/late_pin.odb --allow-estimate --work $work/clock_tree_latest
+else
+  prepare_failed clock_tree_latest "case_late_pin.tcl failed on $tree_db (see $work/case_late_pin.log)"
 fi
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,260 @@
+# ==============================================================================
+# eco_round.tcl           One mode's repair round on the routed database
+# ==============================================================================
+
+# Sourced by eco_func.tcl and eco_shift.tcl, which set eco_mode, eco_input
+# and eco_output. OpenSTA cannot hold two SDC modes in one session, so each
+# mode has a round, and stage, of its own.
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold.tcl]
+
+set reports $stages/reports
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# Sign-off times hold at TT as well as FF, so the rounds load all three.
+proc read_eco_libraries {} {
+  global platform
+  source $platform/liberty_suppressions.tcl
+  define_corners slow typical fast
+  foreach {corner process} {slow SS typical TT fast FF} {
+    foreach vt {LVT SLVT} {
+      foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_2*]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x28.lib
+  }
+}
+
+# The repair reads the previous stage's SPEF from its file: with wires
+# extracted in this session, repair_design stopped on EST-0104
+# (inconsistent parasitics state).
+proc read_round_parasitics {name} {
+  global stages
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $stages/$name.spef
+  }
+}
+
+proc extract_round_parasitics {name} {
+  global platform stages
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $stages/$name.spef
+  read_round_parasitics $name
+}
+
+proc read_mode {} {
+  global eco_mode platform
+  set ::clock_tree_built 1
+  if {$eco_mode eq "func"} {
+    read_constraints
+  } else {
+    read_sdc $::env(RBT_PROJECT)/constraints/rbt_shift.sdc
+    # A clock gate whose test enable is held at 1 passes no edge in OpenSTA,
+    # so scan_en stays free and both D and SI paths are timed.
+    unset_case_analysis [get_ports scan_en]
+    source $platform/setRC.tcl
+  }
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}
+
+proc round_figures {name} {
+  global reports
+  set figures {}
+  foreach corner {slow typical fast} {
+    lappend figures setup_wns_${corner}_ps [sta::worst_slack -max -scene $corner]
+    lappend figures hold_wns_${corner}_ps [sta::worst_slack -min -scene $corner]
+  }
+  lappend figures hold_violations [sta::endpoint_violation_count min]
+  lappend figures setup_violations [sta::endpoint_violation_count max]
+  tee -file $reports/${name}_electrical.rpt -quiet {report_check_types -max_slew -max_capacitance -violators -scene slow}
+  set slews 0
+  set channel [open $reports/${name}_electrical.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {\(VIOLATED\)} $line]} {
+      incr slews
+    }
+  }
+  close $channel
+  lappend figures electrical_violations $slews
+  set channel [open $reports/$name.rpt w]
+  foreach {figure value} $figures {
+    set line [format "%-24s %12.2f" $figure $value]
+    puts $channel $line
+    puts "Figure: $line"
+  }
+  close $channel
+  return $figures
+}
+
+# ------------------------------------------------------------------------------
+# Routed database and extracted wires
+# ------------------------------------------------------------------------------
+
+# The resizer needs estimates set up and the global router's incremental
+# mode on before it edits a routed database; without them a swap crashes in
+# the router's callback.
+read_eco_libraries
+read_db $stages/$eco_input.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_mode
+set_repair_dont_use
+
+# Fillers make room for new cells and go back after legalization.
+remove_fillers
+global_route -start_incremental
+read_round_parasitics $eco_input
+round_figures ${eco_output}_before
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+if {$eco_mode eq "func"} {
+  repair_design -slew_margin 10 -cap_margin 5
+}
+repair_timing -hold -hold_margin 10
+mend_hold 3 5
+if {$eco_mode eq "func"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+}
+
+# ------------------------------------------------------------------------------
+# Legalization with every other cell locked
+# ------------------------------------------------------------------------------
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    lappend changed $inst
+  } elseif {[[$inst getMaster] getName] ne [lindex $before($name) 0]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)]} {
+    $inst setPlacementStatus [lindex $before($name) 2]
+    if {[$inst getLocation] ne [lindex $before($name) 1] && $inst ni $changed} {
+      lappend changed $inst
+    }
+  }
+}
+check_placement -verbose
+puts "ECO: [llength $changed] cells added, resized or moved in the $eco_mode round"
+
+if {![llength $changed]} {
+  # Nothing to route: the input stands as the round's database.
+  file copy -force $stages/$eco_input.odb $stages/$eco_output.odb
+  file copy -force $stages/$eco_input.spef $stages/$eco_output.spef
+  puts "ECO: $eco_mode round changed nothing"
+  return
+}
+
+filler_placement {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
+  DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+global_connect
+
+# ------------------------------------------------------------------------------
+# Incremental route
+# ------------------------------------------------------------------------------
+
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+puts "ECO: wires of [destroy_wires $touched] of [llength $touched] touched nets removed"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_output}_overflow.rpt -verbose
+
+# The detailed router can stop on a pin without an access point (DRT-1231),
+# on nets that were not touched. Those nets lose their wires too, and the
+# route runs again.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set route_options [list -output_drc $reports/${eco_output}_drc.rpt -drc_report_iter_step 10 -verbose 1]
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  set log $reports/${eco_output}_route_$attempt.log
+  if {![catch {tee -file $log [list detailed_route {*}$route_options]} message]} break
+  set stuck {}
+  set channel [open $log]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+)/(\S+) does not have} $line -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+        lappend stuck [[$inst findITerm $pin_name] getNet]
+      }
+    }
+  }
+  close $channel
+  if {![llength $stuck]} {
+    error "ECO: detailed route failed: $message"
+  }
+  puts "ECO: DRT-1231 on [llength $stuck] nets, their wires removed, route again"
+  destroy_wires $stuck
+}
+if {$attempt == 4} {
+  error "ECO: detailed route still stopped after four attempts"
+}
+
+set violations 0
+set channel [open $reports/${eco_output}_drc.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $channel
+
+save_stage $eco_output
+
+# ------------------------------------------------------------------------------
+# Reports on extracted wires
+# ------------------------------------------------------------------------------
+
+extract_round_parasitics $eco_output
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $reports/${eco_output}_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $reports/${eco_output}_hold.rpt
+round_figures $eco_output
+puts "ECO: $eco_mode round, [llength $changed] cells changed, $violations routing violations"
+if {$violations} {
+  error "ECO: $violations routing violations after the $eco_mode round"
+}
