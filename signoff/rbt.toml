@@ -99,7 +99,7 @@ reason = "each domain's internal reset reaches the other through a plain two-flo
 scheme = "other"
 from   = ["u_ahb.state_q[0]"]
 to     = ["scan_out[7]"]
-reason = "the last scan chain ends on a fabric flop (placement picks which); scan_out carries no function in functional mode and the shift mode times it on scan_clk"
+reason = "the last scan chain ends on the AHB state register u_ahb.state_q[0], as the chain restitch after the tree sets; scan_out carries no function in functional mode and the shift mode times it on scan_clk"
 
 [[crossing]]
 scheme = "qualified"

@@ -2081,13 +2081,98 @@ module rbt_tb;
   // +test=epoch
   // ===========================================================================
 
+  bit alias_stream_on  = 1'b0;
+  int alias_stream_row = 0;
+
+  // eight-surface HOST_WRITE barriers on one bank, rows in order
+  task automatic alias_stream(int bank);
+    while (alias_stream_on) begin
+      if (cmd_queue.size() < 2) begin
+        bit [7:0][10:0] surface;
+        bit [7:0][1:0] target;
+        for (int i = 0; i < SLOTS; i++) begin
+          surface[i] = {8'(alias_stream_row), 3'(bank)};
+          target[i] = HOST_WRITE;
+          alias_stream_row++;
+        end
+        push_barrier(next_tag(), SLOTS, surface, target, 0);
+      end
+      @(core_tick);
+    end
+  endtask
+
+  // No acknowledgment of die 2 is accepted before the first scrub pass ends,
+  // so floor[2] stays 0 until the end of the third pass. Bank 6 is kept busy
+  // from the start of the second pass, and its pointer stays at row 0 until
+  // cur - floor reaches 256. Every urgent scrub of bank 6 is then followed by
+  // a lookup, and both write back, so each row takes four cycles and the two
+  // passes last about 2,050 cycles. cur[2] gains 255 in 2,040 of them and
+  // meets the alias limit a few cycles before the floor moves.
+  task automatic epoch_alias();
+    localparam int BUSY_BANK = 6;
+    bit [31:0] data;
+    longint stall_gap;
+
+    // first pass: events for every die, die 2 unacknowledged, bank 0 slowed
+    hold_die(2, 1'b1);
+    for (int k = 0; k < 8; k++) begin
+      bit [7:0][10:0] surface;
+      bit [7:0][1:0] target;
+      for (int i = 0; i < SLOTS; i++) begin
+        surface[i] = {8'(random_word()), 3'd0};
+        target[i] = HOST_WRITE;
+      end
+      push_barrier(next_tag(), SLOTS, surface, target, cycle + 16 * k);
+    end
+
+    // bank 6 has finished the first pass and waits for bank 0
+    wait_cycles(300);
+    ahb_read(A_COUNTER + 12'(4 * C_SCRUB_PASS), data);
+    if (data != 0)
+      model.fail(cycle, $sformatf("alias: %0d scrub passes before bank 6 is kept busy, expected 0", data));
+    alias_stream_row = 0;
+    alias_stream_on = 1'b1;
+    fork
+      alias_stream(BUSY_BANK);
+    join_none
+
+    // the first pass has ended with done[2] = 0
+    wait_cycles(180);
+    ahb_read(A_COUNTER + 12'(4 * C_SCRUB_PASS), data);
+    if (data != 1)
+      model.fail(cycle, $sformatf("alias: %0d scrub passes before die 2 acknowledges, expected 1", data));
+    hold_die(2, 1'b0);
+
+    // epoch 511 goes out only after the floor has moved
+    wait_requests(2, 511, 6000);
+    alias_stream_on = 1'b0;
+    drain(6000);
+    stall_gap = model.request_time[2][510] - model.request_time[2][509];
+    ahb_read(A_COUNTER + 12'(4 * C_ALIAS), data);
+    $display("INFO epoch: COUNTER_10 = %0d, die 2 requests 510 and 511 %0d cycles apart", data, stall_gap);
+    if (data == 0 || longint'(data) > stall_gap)
+      model.fail(cycle, $sformatf("alias: COUNTER_10 reads %0d, expected 1 to %0d", data, stall_gap));
+    exact_counters[C_ALIAS] = 1'b0;
+    check_rest("alias");
+    exact_counters[C_ALIAS] = 1'b1;
+  endtask
+
   task automatic test_epoch();
     bit [31:0] data;
     bit urgent_seen;
     bit urgent_cleared;
     int fewest;
+    longint phase_start;
     start(2, 6);
     cycle_limit = 40000;
+    set_ack_delay(2, 4);
+    credit_delay_min = 2;
+    credit_delay_max = 4;
+    epoch_alias();
+
+    core_reset_pulse(10, 0.3);
+    wait_core_up();
+    wait_bridge();
     set_ack_delay(3, 10);
     credit_delay_min = 2;
     credit_delay_max = 4;
@@ -2096,6 +2181,7 @@ module rbt_tb;
     traffic = TRAFFIC_EPOCH;
     urgent_seen = 1'b0;
     urgent_cleared = 1'b0;
+    phase_start = cycle;
     do begin
       wait_cycles(600);
       ahb_read(A_STATUS, data);
@@ -2124,7 +2210,7 @@ module rbt_tb;
         if (model.issued(d) < fewest)
           fewest = model.issued(d);
       $display("INFO epoch: cycle %0d, fewest requests %0d, urgent %0d", cycle, fewest, urgent_seen);
-    end while (fewest < 1040 && cycle < 20000);
+    end while (fewest < 1040 && cycle - phase_start < 20000);
     if (fewest < 1040)
       model.fail(cycle, $sformatf("epochs did not wrap: fewest requests to a die %0d", fewest));
     if (!urgent_seen || !urgent_cleared)
