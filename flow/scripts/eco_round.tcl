@@ -32,9 +32,7 @@ proc read_eco_libraries {} {
   }
 }
 
-# The repair reads the previous stage's SPEF from its file: with wires
-# extracted in this session, repair_design stopped on EST-0104
-# (inconsistent parasitics state).
+# The previous stage's SPEF is read from its file.
 proc read_round_parasitics {name} {
   global stages
   foreach corner {slow typical fast} {
@@ -101,25 +99,28 @@ proc round_figures {name} {
 
 # The resizer needs estimates set up and the global router's incremental
 # mode on before it edits a routed database; without them a swap crashes in
-# the router's callback.
+# the router's callback. The incremental mode must start while the estimate
+# matches the wire RC, or it stops on EST-0104 (inconsistent parasitics
+# state). The SDC is read on the extracted wires, since it measures the
+# tree's mean arrival for the port budgets.
 read_eco_libraries
 read_db $stages/$eco_input.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-read_mode
-set_repair_dont_use
-
-# Fillers make room for new cells and go back after legalization.
-remove_fillers
-global_route -start_incremental
-read_round_parasitics $eco_input
-round_figures ${eco_output}_before
 
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+
+# Fillers make room for new cells and go back after legalization.
+remove_fillers
+global_route -start_incremental
+read_round_parasitics $eco_input
+read_mode
+set_repair_dont_use
+round_figures ${eco_output}_before
 
 # ------------------------------------------------------------------------------
 # Repair

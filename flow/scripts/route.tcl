@@ -57,6 +57,19 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
+# The clock tree's group and delay buffers share their names with their
+# output nets, which a SPEF cannot tell apart (STA-1652 on reading it back),
+# and Verilog does not allow. Such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "Route: $renamed nets renamed apart from their instances"
+
 # The database is written before extraction, which drops the router's
 # patches from it.
 save_stage route
