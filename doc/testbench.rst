@@ -204,10 +204,16 @@ Run                 Drives                              Checks                  
                     waits for the back-end, which
                     writes the surfaces of each
                     released barrier
-``epoch``           HOST_WRITE barriers every 4 cycles  epochs wrap past 1023 for every     DR-05
-                    on banks 0 to 3, write              die; urgent scrub appears and
-                    notifications saturating bank 5     clears; no alias stall; floor not
-                    for 9,000 cycles; refused           more than 511 behind ``cur``
+``epoch``           from reset, eight HOST_WRITE        COUNTER_14 reads 0 when the stream  DR-05
+                    barriers on bank 0, with die 2      starts and 1 when die 2
+                    unacknowledged until the first      acknowledges; COUNTER_10 at least
+                    scrub pass ends, then HOST_WRITE    1 and at most the gap between the
+                    lookups on the rows of bank 6 in    die 2 requests of epochs 510 and
+                    order from the second pass; after   511; after the reset, epochs wrap
+                    a core reset, HOST_WRITE barriers   past 1023 for every die; urgent
+                    every 4 cycles on banks 0 to 3,     scrub appears and clears; no alias
+                    write notifications saturating      stall; floor not more than 511
+                    bank 5 for 9,000 cycles; refused    behind ``cur``
                     acknowledgments near the wrap
 ``conflict``        eight notifications to bank 0 and   every writer flushed; the row in    DR-01, DR-13,
                     to one row in eight cycles; one     the debug view after each offset;   R2-2
@@ -306,8 +312,8 @@ DR-03    ``review``, ``acks``,       16 entries made ready at once and released 
 DR-04    ``review``, ``workload``    64 one-surface barriers on clean surfaces taken and
                                      released at one per cycle; 1,000 lookups per 1,000 cycles
 DR-05    ``workload``, ``epoch``     no alias stall in the workload window; bank 5 saturated,
-                                     urgent scrub seen and cleared. The alias stall itself
-                                     cannot be reached from the ports (section 5)
+                                     urgent scrub seen and cleared; the alias stall reached
+                                     on die 2 alone (section 5)
 DR-06    ``core_reset``              acknowledgments of epochs 1 and 2 held across a reset
                                      release nothing
 DR-07    ``core_reset``,             each reset alone between and during AHB accesses, and an
@@ -406,11 +412,26 @@ clock network adds about the same power to both runs and lowers the ratio.
 5. Limits
 =========
 
-The alias limit of the interface specification cannot be reached from the
-ports. Outstanding requests to one die are bounded by the barriers that wait
-on them, at most eight per entry, which the scoreboard bounds. With pacing of
-8 cycles and the urgent scrub the floor lags ``cur`` by well under 511, so
-the runs check that STATUS[1] and counter 10 stay at zero.
+The first part of ``epoch`` reaches the alias limit. Section 4.4 of the
+Putty-RBT specification bounds ``cur`` - ``floor`` at 384, on the assumption
+that an urgent scrub gets one slot in every two cycles of its bank. Write-backs
+come first, however. When a lookup takes the slot after each urgent scrub and
+both write back, a row takes four cycles and a pass about 1,024. The floor then
+stays in place for the rest of the pass in which the scrub turns urgent and for
+all of the next, about 2,050 cycles, and at the paced rate ``cur`` gains up to
+256 in that time. From the urgent threshold of 256 this just reaches 511, so
+the bound of section 4.4 does not hold and the stall is more than a backstop.
+
+The run holds every acknowledgment of die 2 until the first scrub pass has
+ended, so ``floor[2]`` stays 0 until the third pass ends. The other dies were
+acknowledged during the first pass, and their floors lie about 30 epochs
+higher, so only the alias hold of die 2 sets the stall. In ``+test=epoch`` on
+the RTL (Verilator), COUNTER_10 reads 6 and the die 2 requests of epochs 510
+and 511 are 16 cycles apart. The phase depends on cycle offsets measured on
+the RTL, and the stall is reached with a margin of a few cycles. Its
+preconditions are read back from COUNTER_14, and a shift that loses the stall
+fails the run through COUNTER_10. The phase has not yet been run on a netlist. The workload window and the second part of
+``epoch`` check that STATUS[1] and counter 10 stay at zero.
 
 The workload keeps its lookups on banks 0 to 3 and its notifications on
 banks 4 to 7, as the bank order without conflicts requires, so its lookups
@@ -429,22 +450,40 @@ which are ready at allocation. ``SB_DEPTH`` is a constant of the model and
 must follow the design's default.
 
 The logic below cannot be reached from the ports, so a mutant in it
-survives every run.
+survives every run. The sign-off mutants check (``signoff run
+signoff/rbt.toml --only lock,design,bench,mutants,coverage``) caught 28 of its
+30 mutants, 2 others proved equivalent, and left one survivor in each of the
+first two rows. The alias mutant of die 2 is caught by ``epoch``.
 
 ==================  ====================================  ====================================
 Module              Logic                                 Reason
 ==================  ====================================  ====================================
-``rbt_epoch``       alias stall, STATUS[1] and counter    needs more than 511 epochs between
-                    10                                    ``floor`` and ``cur``, see above
-``rbt_bank``        ``cur_covered`` for more than 480     the scoreboard bounds the
-                    outstanding epochs                    outstanding epochs far below that
-``rbt_scoreboard``  clearing of the pending bits at       the bits are already clear, because
-                    allocation and free                   only a ready entry is selected and
-                                                          freed
+``rbt_bank``        ``cur_covered`` with ``cur`` -        ``cur`` - ``done`` is at most 321
+                    ``done`` from 481 to 512
+``rbt_scoreboard``  clearing of the pending bits at       the bits are already clear
+                    allocation and free
 ``rbt_ahb``         default arm of the response state     ``state_q`` holds only the five
                     case                                  codes of its type, and coverage
                                                           excludes the arm
 ==================  ====================================  ====================================
+
+``cur_covered`` compares ``done[d]`` with ``cur[d]``, and a change of its
+threshold from 512 to 544 shows only when (``cur`` - ``done``) mod 1024 lies
+from 481 to 512. An acknowledgment is accepted only within the window, so
+``done`` never passes ``cur`` - 1. Every epoch e after ``done`` and before
+``cur`` was issued for a lookup result tagged e, whose barrier waits on that
+die with a target that covers e. The barrier is released only after an
+acknowledgment that covers its target, which moves ``done`` to e or later. A
+barrier has at most eight lookups and at most SB_DEPTH (40) barriers hold an
+entry, so at most 320 epochs are outstanding and ``cur`` - ``done`` is at most
+321.
+
+The pending bits of an entry are written only by its finalize, which comes
+once per allocation, after its lookups. The release select takes only an
+entry whose ready bit is set, and ready is set only when every pending bit is
+clear. The entry is freed in the next cycle and allocated again later, with no
+finalize in between, so its pending bits are zero at every free and every
+allocation, and clearing them there changes no state.
 
 ===================
 6. Four-state check

@@ -2101,13 +2101,11 @@ module rbt_tb;
     end
   endtask
 
-  // No acknowledgment of die 2 is accepted before the first scrub pass ends,
-  // so floor[2] stays 0 until the end of the third pass. Bank 6 is kept busy
-  // from the start of the second pass, and its pointer stays at row 0 until
-  // cur - floor reaches 256. Every urgent scrub of bank 6 is then followed by
-  // a lookup, and both write back, so each row takes four cycles and the two
-  // passes last about 2,050 cycles. cur[2] gains 255 in 2,040 of them and
-  // meets the alias limit a few cycles before the floor moves.
+  // The waits below were measured on the RTL. Die 2 acknowledges nothing
+  // before the first scrub pass ends, so floor[2] stays 0 until the third pass
+  // ends. Bank 6 is kept busy from the start of the second pass, and once the
+  // scrub is urgent each of its rows takes four cycles (scrub, lookup and both
+  // write-backs), so cur[2] reaches 511 a few cycles before the floor moves.
   task automatic epoch_alias();
     localparam int BUSY_BANK = 6;
     bit [31:0] data;
@@ -2147,7 +2145,9 @@ module rbt_tb;
     wait_requests(2, 511, 6000);
     alias_stream_on = 1'b0;
     drain(6000);
-    stall_gap = model.request_time[2][510] - model.request_time[2][509];
+    stall_gap = 0;
+    if (model.issued(2) >= 511)
+      stall_gap = model.request_time[2][510] - model.request_time[2][509];
     ahb_read(A_COUNTER + 12'(4 * C_ALIAS), data);
     $display("INFO epoch: COUNTER_10 = %0d, die 2 requests 510 and 511 %0d cycles apart", data, stall_gap);
     if (data == 0 || longint'(data) > stall_gap)
