@@ -35,9 +35,11 @@ DR-04  one-surface barriers write and    high      the release reads the tag fro
        halving the lookup rate                     view only
 DR-05  the scrub floor lags two passes   high      requests paced at one per 8 cycles      test=workload,
        and reaches the alias bound in              and shared, scrub writes only rows      test=epoch
-       about 1,000 cycles, and a bank              that change, urgent scrub of one
-       busy every cycle freezes the                slot in two while ``cur`` -
-       floor                                       ``floor`` is at least 256
+       about 1,000 cycles, and a bank              that change, urgent scrub of one        (reaches the
+       busy every cycle freezes the                slot in two while ``cur`` -             alias stall)
+       floor                                       ``floor`` is at least 256; with a
+                                                   busy bank the alias stall can still
+                                                   be reached, and holds issue
 DR-06  an acknowledgment sent before a   critical  reset number carried by every           test=core_reset
        core reset matches a restarted              request and echoed (replaces the
        epoch and releases a barrier                planned restart flag, see R2-3)

@@ -257,15 +257,15 @@ threshold of 256 unless acknowledgments lag by more than about 1,000 cycles.
 
 A bank kept busy in every cycle would stop its pointer. The scrub is urgent
 while ``cur[d]`` - ``floor[d]`` is at least 256 for any die, and then takes
-one slot in every two cycles of each bank, so a pass takes at most 512
-cycles. From the onset the running pass ends within 512 cycles and the next
-one within 512 more. In those 1,024 cycles ``cur[d]`` rises by at most 128,
-so ``cur[d]`` - ``floor[d]`` peaks at 384, 127 epochs below the alias limit.
-After the second pass the floor is a ``done[d]`` recorded at most 512 cycles
-after the onset, and urgency ends when fewer than about 190 epochs are
-unacknowledged. The alias stall is reached only when a die leaves several
-hundred epochs unacknowledged, which at the paced rate takes thousands of
-cycles, so it serves as a backstop.
+one slot in every two cycles of each bank. A bank's own write-backs come
+first, so in a bank kept busy by lookups a row can take four cycles and a
+pass up to 1,024 cycles. From the onset the running pass and the next one
+then take up to 2,048 cycles, in which ``cur[d]`` rises by up to 256, so
+``cur[d]`` - ``floor[d]`` can reach the alias limit of 511 while one die
+holds its acknowledgments back. The alias stall then holds issue until the
+floor moves (``test=epoch`` reaches it). After the second pass the floor is
+a ``done[d]`` recorded within one pass of the onset, and urgency ends when
+fewer than about 190 epochs are unacknowledged.
 
 =================================
 5. Scoreboard and release path
