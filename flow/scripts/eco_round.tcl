@@ -101,8 +101,7 @@ proc round_figures {name} {
 # mode on before it edits a routed database; without them a swap crashes in
 # the router's callback. The incremental mode must start while the estimate
 # matches the wire RC, or it stops on EST-0104 (inconsistent parasitics
-# state). The SDC is read on the extracted wires, since it measures the
-# tree's mean arrival for the port budgets.
+# state).
 read_eco_libraries
 read_db $stages/$eco_input.odb
 source $platform/setRC.tcl
@@ -117,23 +116,30 @@ foreach inst [$block getInsts] {
 # Fillers make room for new cells and go back after legalization.
 remove_fillers
 global_route -start_incremental
-read_round_parasitics $eco_input
 read_mode
 set_repair_dont_use
-round_figures ${eco_output}_before
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
+# repair_design stops on EST-0104 (inconsistent parasitics state) with the
+# extracted wires read, so slews and loads are repaired on placement
+# estimates, with a margin for the longer routes, before they are read.
 if {$eco_mode eq "func"} {
-  repair_design -slew_margin 10 -cap_margin 5
+  estimate_parasitics -placement
+  repair_design -slew_margin 30 -cap_margin 10
 }
+
+# The SDC is read again on the extracted wires, since it measures the
+# tree's mean arrival for the port budgets.
+read_round_parasitics $eco_input
+read_mode
+round_figures ${eco_output}_before
+# Setup is left to the swap stage: on the routed database any other setup
+# move stopped on GRT-0703 (no segment at the pin position).
 repair_timing -hold -hold_margin 10
 mend_hold 3 5
-if {$eco_mode eq "func"} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
-}
 
 # ------------------------------------------------------------------------------
 # Legalization with every other cell locked
