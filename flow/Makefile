@@ -81,7 +81,7 @@ $(eval $(call own_stage,grt,shift_hold))
 $(eval $(call own_stage,route,grt))
 
 # Repair rounds on the routed database, one mode each, then swaps
-eco_func eco_shift: private COMMON_TCL += $(FLOW_DIR)/scripts/eco_round.tcl $(FLOW_DIR)/scripts/hold.tcl $(PROJECT_DIR)/constraints/rbt_shift.sdc
+eco_func eco_shift: private COMMON_TCL += $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/eco_round.tcl $(FLOW_DIR)/scripts/hold.tcl $(PROJECT_DIR)/constraints/rbt_shift.sdc
 $(eval $(call own_stage,eco_func,route))
 $(eval $(call own_stage,eco_shift,eco_func))
 eco: private COMMON_TCL += $(FLOW_DIR)/scripts/eco_apply.py

@@ -7,6 +7,7 @@
 # mode has a round, and stage, of its own.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] hold.tcl]
 
 set reports $stages/reports
@@ -62,6 +63,83 @@ proc read_mode {} {
   }
   set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
+}
+
+# Local clock drivers of the core clock: clock gates and group buffers
+proc local_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name] || [string match core_clk_group_* [$inst getName]]} {
+      lappend drivers $inst
+    }
+  }
+  return $drivers
+}
+
+# Mean slow-corner arrival at the registers behind a local driver
+proc driver_arrival {driver} {
+  set output [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
+  set times {}
+  foreach iterm [[[$driver findITerm $output] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    set pin [get_pins -quiet -of_objects [sta::find_instance [[$iterm getInst] getName]] \
+      -filter "name==[[$iterm getMTerm] getName]"]
+    if {![llength $pin]} continue
+    set time [clock_pin_arrival $pin core_clk slow]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The tree is built on M5 estimates, and on the routed wires its spread at
+# SS grows from about 60 ps to 95. Each driver whose registers are clocked
+# more than the window before the latest driver's gets BUFx2 stages in
+# front of it, one for every stage delay that it is early.
+proc balance_clock_drivers {window stage_delay} {
+  global block
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach driver [local_drivers] {
+    set time [driver_arrival $driver]
+    if {$time ne ""} {
+      lappend arrivals [list $driver $time]
+    }
+  }
+  set times [lmap entry $arrivals {lindex $entry 1}]
+  set latest [tcl::mathfunc::max {*}$times]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set delayed 0
+  set stages 0
+  foreach entry $arrivals {
+    lassign $entry driver time
+    set count [expr {int(ceil(($latest - $window - $time) / $stage_delay))}]
+    if {$count <= 0} continue
+    set input [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    for {set index 0} {$index < $count} {incr index} {
+      set name eco_clock_delay_$stages
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$input getNet]
+      [$buffer findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      incr stages
+    }
+    incr delayed
+  }
+  puts [format "ECO: local drivers clocked %.1f to %.1f ps at SS; %d drivers delayed by %d stages" \
+    $earliest $latest $delayed $stages]
+  return $stages
 }
 
 proc round_figures {name} {
@@ -136,6 +214,15 @@ if {$eco_mode eq "func"} {
 read_round_parasitics $eco_input
 read_mode
 round_figures ${eco_output}_before
+
+if {$eco_mode eq "func"} {
+  lassign [clock_arrivals core_clk slow] mean earliest latest
+  puts [format "ECO: core clock at SS before balancing, mean %.1f, spread %.1f ps" $mean [expr {$latest - $earliest}]]
+  balance_clock_drivers 55.0 17.0
+  lassign [clock_arrivals core_clk slow] mean earliest latest
+  puts [format "ECO: core clock at SS after balancing, mean %.1f, spread %.1f ps" $mean [expr {$latest - $earliest}]]
+}
+
 # Setup is left to the swap stage: on the routed database any other setup
 # move stopped on GRT-0703 (no segment at the pin position).
 repair_timing -hold -hold_margin 10

@@ -1,0 +1,152 @@
+=====================================
+Closure after the first full sign-off
+=====================================
+
+.. Figures from the stage reports and logs of two builds: the build of
+   646eb30 (clone at /var/cache, stages reused by input hash) and the
+   build of the commits named below, made from an empty build folder, both
+   at 8 threads. Sign-off figures name their run.
+
+The recorded sign-off of the build of 646eb30 left three misses: hold in
+shift mode on the bridge's held-bus paths, slews after a full global
+reroute, and the own clock_tree check's skew. Each was traced to its cause
+in the clock trees, the scan order or the global route, and fixed there.
+
+1. Power window
+---------------
+
+The locked limits now count virus power over the bench's steady window
+(``virus_start_ns`` to ``virus_end_ns``, 1,380 to 4,908 ns) instead of the
+whole run. Sign-off on the routed database of 646eb30, recorded with the
+new limits:
+
+.. code-block:: text
+
+   PASS  power        total pass 77.52 mW on the run test=virus, mode func, corner SS
+   PASS  ir           drop/VDD pass 2.1779 % (at most 2.4), 13.7 mV at u_lookup.g_bank[2].u_bank.u_valid_q$_SDFF_PN0_ (71.307, 114.75)
+                      drop/VSS pass 1.3675 % (at most 2.4), 8.62 mV at u_cmd_in.g_record[3].u_record.u_macro (8.395, 81.504)
+
+Power rose from 74.8 to 77.52 mW and the VDD drop from 1.99 to 2.18%, both
+within the limit, so the grid was left as it is.
+
+2. Clock trees
+--------------
+
+Both clock ports carry ``scan_clk`` in shift mode, so the two trees are
+one clock there. The fabric tree serves 83 registers and was 138 ps shorter
+than the core tree at SS (147 against 285 ps at the tree stage). Sign-off's
+``clock_skew_ns`` of 222.9 ps is that spread, read in shift mode at SS
+from the sink arrivals of the recorded run:
+
+=========================  ==============  ===================================
+Mode, corner, clock        Spread (ps)     Earliest and latest pin
+=========================  ==============  ===================================
+func, SS, core_clk         96.1            u_lookup.slot_surface_q[3][92] 268,
+                                           u_bridge.access_rdata[11] 364
+func, SS, fabric_clk       18.3            u_ahb.state_q[4] 141
+shift, SS, scan_clk        222.9           u_ahb.state_q[4] 141,
+                                           u_bridge.access_rdata[11] 364
+=========================  ==============  ===================================
+
+The cts stage now puts BUFx2 stages in front of the fabric root buffer in
+the north strip until the fabric tree's mean arrival is within 10 ps of
+the core tree's at SS. Eight stages of 17.8 ps closed a gap of 141 ps to
+0.7 ps on placement estimates.
+
+The latest core registers, ``u_bridge.access_rdata`` and the lookup
+finalizers beside them, hung below ``clkbuf_3_1_0_core_clk``. That buffer
+had been built in the channel of banks 0 and 1 and moved out to the
+channel's nearest edge, at (55, 18) below it, while its parent and its
+children sat in the row gap at y 66. The detour was 96 um, and its 677
+registers were clocked 35 ps after the rest (mean 325 against 283 to 298
+ps for the other level-3 subtrees, routed, SS). A buffer leaving a channel
+or the hot spot now goes to the point just outside the area, off the
+macros, that is nearest to the pins it connects, and the move runs again
+after repair, since legalization had left ``clkbuf_5_26_0_core_clk`` in a
+channel. Any tree buffer left in such an area now fails the stage.
+
+The own clock_tree check judged the mean arrival against 350 ps. It now
+judges the latest register's arrival against 350 ps and the spread against
+80 ps at every corner, and reports earliest, mean and latest. Its bad case
+clocks one register through twelve BUFx2 after the tree, which leaves the
+mean under the limit, and the check fails on the latest arrival. The check
+reads late arrivals with the 5% OCV derate of the constraints, so it runs
+about 5% above sign-off's arrivals (390 against 364 ps for the latest pin
+of the build of 646eb30).
+
+3. Scan order after the tree
+----------------------------
+
+Chains stitched by placement alone crossed between local clock drivers, and
+each such hop carried the drivers' skew. The cts stage now restitches the
+chains after the tree and before repair (flow/scripts/restitch.tcl): local
+drivers in a serpentine over 20 um bands, and each driver's flops in the
+band's direction. The chains stay balanced to within one flop (1,191 and
+1,190), the lockup latch stays where the last chain passes to the fabric
+tree, no chain ends on a synchronizer's first stage, and the last chain
+ends on ``u_ahb.state_q[0]``, as the crossing entry for ``scan_out[7]``
+states.
+
+.. code-block:: text
+
+   Restitch: 8313 of 9516 flop-to-flop hops share a local clock driver, 4 old scan buffers removed
+   CTS: 8 fabric delay stages, gap -0.7 ps, 17.8 ps a stage
+   [INFO RSZ-0032] Inserted 3373 hold buffers.
+
+The table below gives the hold buffers inserted by each stage.
+
+=====================  ==================  ==================
+Stage                  Build of 646eb30    New build
+=====================  ==================  ==================
+cts (both corners)     8,043               3,373
+shift_hold             389                 67
+grt                    877                 58
+=====================  ==================  ==================
+
+4. Global route
+---------------
+
+The first global route, at ten congestion iterations, left three
+overflows over bank 2, where only M6 runs east-west between the power
+straps:
+
+.. code-block:: text
+
+   M4              488765        191989           39.28%             1 /  0 /  1
+   M6              349322        114846           32.88%             1 /  0 /  2
+   violation type: Horizontal congestion
+   	srcs: net:_01037_ net:_12377_ net:_19072_ net:_23062_ net:u_lookup.g_bank\[2\].u_bank.sram_rd\[51\] ...
+   	bbox = (87.7800, 34.7700) - (88.3500, 35.3400) on Layer -
+
+The incremental pass after 1,800 new buffers left one of them, and the
+stage then routed every net again, which lengthened wires and left 322
+slew misses at sign-off. The first pass now runs 30 iterations, and with
+fewer hold buffers the incremental pass ended with no overflow, so no full
+reroute was needed.
+
+5. Repair rounds on the routed database
+---------------------------------------
+
+Two stages now repair the routed database before the swap stage, one mode
+each (eco_func, eco_shift), with SS, TT and FF loaded. A round reads the
+previous stage's SPEF, removes the fillers, enters the global router's
+incremental mode, repairs, locks every other cell around legalization,
+removes the wires of the changed nets, routes them incrementally, and
+routes again with the wires of any net whose pin the detailed router
+reports without an access point (DRT-1231) removed. Three tool limits
+shaped it:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+EST-0104 came from repair_design with the extracted wires read, so slews
+and loads are repaired on placement estimates with a 30 ps margin before
+the SPEF is read; it also came when the wire RC was set again after the
+estimate and before the incremental mode started. GRT-0703 came from
+setup moves other than swaps, so setup stays with the swap stage. On the
+routed database of 646eb30 the functional round found 239 slew misses on
+the estimates, inserted 444 buffers and 15 hold buffers, legalized 475
+cells and rerouted 711 nets globally; that trial stopped before detailed
+routing.
