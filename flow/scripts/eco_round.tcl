@@ -221,6 +221,9 @@ if {$eco_mode eq "func"} {
   balance_clock_drivers 55.0 17.0
   lassign [clock_arrivals core_clk slow] mean earliest latest
   puts [format "ECO: core clock at SS after balancing, mean %.1f, spread %.1f ps" $mean [expr {$latest - $earliest}]]
+
+  # The port budgets count from the mean arrival, which has moved.
+  read_mode
 }
 
 # Setup is left to the swap stage: on the routed database any other setup
