@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 SIGNOFF := signoff run signoff/rbt.toml
 FLOW    := $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: all model bench function xprop synth place detail gds signoff ir timing floorplan-check early ci clean
+.PHONY: all model bench function xprop synth place detail gds views signoff ir timing floorplan-check early ci clean
 
 all: ci
 
@@ -58,6 +58,10 @@ timing:
 gds:
 	$(FLOW) gds
 
+# GDS, LEF, Liberty, netlists, SPEF and SDC for integration, and the pin order
+views:
+	$(FLOW) views
+
 # ------------------------------------------------------------------------------
 # Checks on the placed design
 # ------------------------------------------------------------------------------
@@ -78,6 +82,7 @@ signoff: gds
 	@tail -n +3 signoff/rbt.sources.toml | cmp -s - build/stages/rbt.sources.toml || \
 	  { echo "signoff/rbt.sources.toml differs from the power stage's build/stages/rbt.sources.toml"; exit 1; }
 	@status=0; \
+	$(FLOW) views || status=1; \
 	$(SIGNOFF) --out build/signoff/full || status=1; \
 	sh scripts/check_xprop.sh || status=1; \
 	bash scripts/checks/run_all.sh || status=1; \

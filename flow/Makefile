@@ -122,3 +122,9 @@ ci: chains
 
 clean_stages:
 	rm -rf $(STAGE_DIR)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+include $(FLOW_DIR)/views.mk
