@@ -65,6 +65,9 @@ proc read_mode {} {
   set_propagated_clock [all_clocks]
 }
 
+# Nets whose pins change without a changed cell on them
+set eco_touched_nets {}
+
 # Local clock drivers of the core clock: clock gates and group buffers
 proc local_drivers {} {
   set drivers {}
@@ -105,6 +108,41 @@ proc balance_clock_drivers {window stage_delay} {
   global block
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   sta::worst_slack_cmd max
+
+  # The tree stage delayed drivers that looked early on placement estimates,
+  # and some of them are among the latest on the routed wires. Those more
+  # than 40 ps after the mean lose that delay buffer first.
+  lassign [clock_arrivals core_clk slow] mean
+  set bypassed 0
+  foreach driver [local_drivers] {
+    set time [driver_arrival $driver]
+    if {$time eq "" || $time < $mean + 40.0} continue
+    set input [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    set delay_net [$input getNet]
+    set delay NULL
+    foreach iterm [$delay_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set delay [$iterm getInst]
+      }
+    }
+    if {$delay eq "NULL" || ![string match clock_delay_* [$delay getName]]} continue
+    set feed [[$delay findITerm A] getNet]
+    set loads 0
+    foreach iterm [$delay_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} continue
+    lappend ::eco_touched_nets $feed
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    $input connect $feed
+    incr bypassed
+  }
+  puts "ECO: $bypassed tree delay buffers removed in front of late drivers"
+  sta::worst_slack_cmd max
+
   set arrivals {}
   foreach driver [local_drivers] {
     set time [driver_arrival $driver]
@@ -226,8 +264,13 @@ if {$eco_mode eq "func"} {
   read_mode
 }
 
-# Setup is left to the swap stage: on the routed database any other setup
-# move stopped on GRT-0703 (no segment at the pin position).
+# Removing or cloning cells and swapping pins on the routed database
+# stopped on GRT-0703 (no segment at the pin position), so setup is
+# repaired by sizing, swaps and buffers alone, and hold after it.
+if {$eco_mode eq "func"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning \
+    -skip_pin_swap -skip_last_gasp
+}
 repair_timing -hold -hold_margin 10
 mend_hold 3 5
 
@@ -259,7 +302,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 puts "ECO: [llength $changed] cells added, resized or moved in the $eco_mode round"
 
-if {![llength $changed]} {
+if {![llength $changed] && ![llength $eco_touched_nets]} {
   # Nothing to route: the input stands as the round's database.
   file copy -force $stages/$eco_input.odb $stages/$eco_output.odb
   file copy -force $stages/$eco_input.spef $stages/$eco_output.spef
@@ -299,7 +342,7 @@ foreach inst $changed {
     }
   }
 }
-set touched [lsort -unique $touched]
+set touched [lsort -unique [concat $touched $eco_touched_nets]]
 puts "ECO: wires of [destroy_wires $touched] of [llength $touched] touched nets removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_output}_overflow.rpt -verbose
 
