@@ -4,8 +4,10 @@ Closure after the first full sign-off
 
 .. Figures from the stage reports and logs of two builds: the build of
    646eb30 (clone at /var/cache, stages reused by input hash) and the
-   build of the commits named below, made from an empty build folder, both
-   at 8 threads. Sign-off figures name their run.
+   build of 95926f7 to 41ce2f4, a clone made from an empty build folder
+   whose later commits changed only the repair rounds, each picked up
+   before its stage ran; both at 8 threads. Sign-off figures name their
+   run.
 
 The recorded sign-off of the build of 646eb30 left three misses: hold in
 shift mode on the bridge's held-bus paths, slews after a full global
@@ -145,8 +147,102 @@ EST-0104 came from repair_design with the extracted wires read, so slews
 and loads are repaired on placement estimates with a 30 ps margin before
 the SPEF is read; it also came when the wire RC was set again after the
 estimate and before the incremental mode started. GRT-0703 came from
-setup moves other than swaps, so setup stays with the swap stage. On the
-routed database of 646eb30 the functional round found 239 slew misses on
-the estimates, inserted 444 buffers and 15 hold buffers, legalized 475
-cells and rerouted 711 nets globally; that trial stopped before detailed
-routing.
+setup repair with its default moves; without buffer removal, cloning and
+pin swaps it ran, and took the routed database of 646eb30 from -54.2 to
++5.4 ps at SS (8 cells sized up, 24 swapped, one buffer). On the same
+database the functional round found 239 slew misses on the estimates,
+inserted 444 buffers and 15 hold buffers, legalized 475 cells and rerouted
+711 nets globally; that trial stopped before detailed routing.
+
+The new build routed with no violation in 55 minutes, and its extracted
+wires showed why the routed database needs its own repair:
+
+.. code-block:: text
+
+   route: done in 3301 s
+   Figure: setup_wns_slow_ps              -86.70
+   Figure: core_insertion_slow_ps         280.19
+   Figure: core_skew_slow_ps               94.56
+
+Global route had read +21.6 ps of setup and 79.6 ps of clock spread. The
+worst paths run from the debug registers (``u_regs.dbg_rec_entry``) through
+BUFx2 nets of ten loads with 150 to 260 ps of slew. The core tree's spread
+grew from 59.5 ps on the tree stage's M5 estimate to 94.6 ps, and the
+latest local driver (344 ps) sat behind a delay buffer that the tree stage
+had added on the estimate.
+
+The functional round therefore also balances the tree on the extracted
+wires: a tree delay buffer in front of a driver more than 40 ps after the
+mean is removed, and every driver more than 55 ps before the latest gets
+BUFx2 stages. Its first run on this build took the spread from 94.6 to
+61.0 ps (915 drivers, 1,423 stages, mean 280.2 to 301.1 ps). That run was
+stopped in its detailed route, after one DRT-1231 retry, to add the setup
+repair and the buffer removal.
+
+The second run of the functional round on the new build, with the setup
+repair and the buffer removal, did its repairs:
+
+.. code-block:: text
+
+   ECO: 0 tree delay buffers removed in front of late drivers
+   ECO: local drivers clocked 252.2 to 344.4 ps at SS; 915 drivers delayed by 1423 stages
+   ECO: core clock at SS after balancing, mean 301.1, spread 61.0 ps
+       final |       0 |      32 |        0 |      0 |     0 |    +0.0% |    5.828 | ...
+   [INFO RSZ-0032] Inserted 55 hold buffers.
+   ECO: 1957 cells added, resized or moved in the func round
+   ECO: wires of 1048 of 2962 touched nets removed
+
+Its detailed route did not converge. It stopped once on DRT-1231 (the
+scan-enable pin of ``u_scoreboard.u_age_arb.older_q[496]``, an unchanged
+flop), routed again with that net's wires removed, and then ran all 64
+iterations and ended with 10,898 violations, so the stage failed:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10898.
+   ECO: func round, 1957 cells changed, 10898 routing violations
+      5323 violation type: Short
+      3013 violation type: Lef58EolKeepOut
+      1045 violation type: Metal Spacing
+       816 violation type: Lef58CutSpacingTable
+
+The shorts lie on M2 to M5 all over the die, and most of those read pair a
+new clock delay net (``eco_clock_delay_N_net``) with an old net. The
+router's first pass covers the whole die at this size (about 20,000
+violations at 80% of it) and it works around the existing wires rather
+than through them. The extracted setup after that route read -80 ps at
+SS. The new build therefore stopped at the functional round, with no GDS
+and no sign-off run; the last sign-off stays the recorded run of the build
+of 646eb30.
+
+6. Results
+----------
+
+The table below compares the two builds where the new one has figures.
+
+==================================  ==================  ==================
+Figure                              Build of 646eb30    New build
+==================================  ==================  ==================
+hold buffers at the tree stage      8,043               3,373
+hold buffers, shift_hold and grt    1,266               125
+global route overflow, first pass   3 (full reroute)    0 (incremental)
+setup at global route, SS           +40.2 ps            +21.6 ps
+core spread at global route, SS     83.9 ps             79.6 ps
+setup after detailed route, SS      -54.2 ps            -86.7 ps
+core spread after route, SS         97.5 ps             94.6 ps
+latest local driver after route     343.1 ps            344.4 ps
+routing violations after route      0                   0
+reached                             GDS, sign-off       functional round
+==================================  ==================  ==================
+
+The latest drivers of the new build sit in the hot spot (x 141 to 177,
+y 41 to 63) behind level-5 buffers in the south strip (``clkbuf_5_22_0``
+at (149, 11), ``clkbuf_5_23_0`` at (161, 11)), since the hot spot spans the
+whole east region from y 13.5 to 120 and keeps tree buffers above the leaf
+level out. With the check's 5% late derate that latest driver reads about
+360 ps against the 350 ps limit, so balancing the early drivers alone
+cannot meet the latest-arrival rule there.
+
+What was not run: the shift-mode round, the swap stage, the final stage,
+the views and sign-off on the new build; the repair rounds' detailed route
+at a smaller change; the own checks on the new build.

@@ -28,6 +28,9 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
 13    global route of run     +39.5 ps     0          +11.6 ps    0         n/a         n/a         repair.rst
       11, port buffers and
       margins
+18    tree of run 20 (fabric  +4.2 ps      0          +12.6 ps    n/a       n/a         14,339      closure.rst
+      delay, restitch)
+19    global route of run 20  +21.6 ps     0          +7.9 ps     0         n/a         14,586      closure.rst
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================
 
 Runs after detailed routing (extracted wires):
@@ -45,4 +48,15 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
       f7179f6, sign-off                                   (shift)               132 opens   cells
 15    build of 646eb30,       +6.1 ps      0          -36.4 ps    0         0 router,   8,913 of    signoff.rst
       sign-off                                            (shift, FF)           deck pass   cells
+16    record of run 15 with   +6.1 ps      0          -36.4 ps    0         0 router,   8,913 of    closure.rst
+      the steady virus                                    (shift, FF)           deck pass   cells
+      window (77.52 mW)
+17    repair round on run 15  +5.4 ps      n/a        +10.1 ps    0         not routed  n/a         closure.rst
+      (func), stopped before  (extracted,
+      detailed route          new nets
+                              estimated)
+20    clean build of          -86.7 ps     n/a        +4.0 ps     0         0 router    n/a         closure.rst
+      95926f7, route
+21    run 20, functional      -80.0 ps     n/a        +6.5 ps     0         10,898,     n/a         closure.rst
+      repair round                                                          stopped
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================
