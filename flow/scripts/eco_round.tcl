@@ -65,121 +65,6 @@ proc read_mode {} {
   set_propagated_clock [all_clocks]
 }
 
-# Nets whose pins change without a changed cell on them
-set eco_touched_nets {}
-
-# Local clock drivers of the core clock: clock gates and group buffers
-proc local_drivers {} {
-  set drivers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match ICG* $name] || [string match core_clk_group_* [$inst getName]]} {
-      lappend drivers $inst
-    }
-  }
-  return $drivers
-}
-
-# Mean slow-corner arrival at the registers behind a local driver
-proc driver_arrival {driver} {
-  set output [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
-  set times {}
-  foreach iterm [[[$driver findITerm $output] getNet] getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-    set pin [get_pins -quiet -of_objects [sta::find_instance [[$iterm getInst] getName]] \
-      -filter "name==[[$iterm getMTerm] getName]"]
-    if {![llength $pin]} continue
-    set time [clock_pin_arrival $pin core_clk slow]
-    if {$time ne ""} {
-      lappend times $time
-    }
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# The tree is built on M5 estimates, and on the routed wires its spread at
-# SS grows from about 60 ps to 95. Each driver whose registers are clocked
-# more than the window before the latest driver's gets BUFx2 stages in
-# front of it, one for every stage delay that it is early.
-proc balance_clock_drivers {window stage_delay} {
-  global block
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  sta::worst_slack_cmd max
-
-  # The tree stage delayed drivers that looked early on placement estimates,
-  # and some of them are among the latest on the routed wires. Those more
-  # than 40 ps after the mean lose that delay buffer first.
-  lassign [clock_arrivals core_clk slow] mean
-  set bypassed 0
-  foreach driver [local_drivers] {
-    set time [driver_arrival $driver]
-    if {$time eq "" || $time < $mean + 40.0} continue
-    set input [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
-    set delay_net [$input getNet]
-    set delay NULL
-    foreach iterm [$delay_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set delay [$iterm getInst]
-      }
-    }
-    if {$delay eq "NULL" || ![string match clock_delay_* [$delay getName]]} continue
-    set feed [[$delay findITerm A] getNet]
-    set loads 0
-    foreach iterm [$delay_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads != 1} continue
-    lappend ::eco_touched_nets $feed
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delay_net
-    $input connect $feed
-    incr bypassed
-  }
-  puts "ECO: $bypassed tree delay buffers removed in front of late drivers"
-  sta::worst_slack_cmd max
-
-  set arrivals {}
-  foreach driver [local_drivers] {
-    set time [driver_arrival $driver]
-    if {$time ne ""} {
-      lappend arrivals [list $driver $time]
-    }
-  }
-  set times [lmap entry $arrivals {lindex $entry 1}]
-  set latest [tcl::mathfunc::max {*}$times]
-  set earliest [tcl::mathfunc::min {*}$times]
-  set delayed 0
-  set stages 0
-  foreach entry $arrivals {
-    lassign $entry driver time
-    set count [expr {int(ceil(($latest - $window - $time) / $stage_delay))}]
-    if {$count <= 0} continue
-    set input [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
-    for {set index 0} {$index < $count} {incr index} {
-      set name eco_clock_delay_$stages
-      set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [$input getNet]
-      [$buffer findITerm Y] connect $net
-      $input disconnect
-      $input connect $net
-      $buffer setLocation {*}[$driver getLocation]
-      $buffer setPlacementStatus PLACED
-      incr stages
-    }
-    incr delayed
-  }
-  puts [format "ECO: local drivers clocked %.1f to %.1f ps at SS; %d drivers delayed by %d stages" \
-    $earliest $latest $delayed $stages]
-  return $stages
-}
-
 proc round_figures {name} {
   global reports
   set figures {}
@@ -253,15 +138,13 @@ read_round_parasitics $eco_input
 read_mode
 round_figures ${eco_output}_before
 
+# The core clock's spread is reported, not changed: balancing stages added
+# here (1,423 BUFx2 in front of early drivers, build of 41ce2f4) left the
+# incremental detailed route with 10,898 violations, mostly shorts on their
+# nets, so the round no longer touches the tree.
 if {$eco_mode eq "func"} {
   lassign [clock_arrivals core_clk slow] mean earliest latest
-  puts [format "ECO: core clock at SS before balancing, mean %.1f, spread %.1f ps" $mean [expr {$latest - $earliest}]]
-  balance_clock_drivers 55.0 17.0
-  lassign [clock_arrivals core_clk slow] mean earliest latest
-  puts [format "ECO: core clock at SS after balancing, mean %.1f, spread %.1f ps" $mean [expr {$latest - $earliest}]]
-
-  # The port budgets count from the mean arrival, which has moved.
-  read_mode
+  puts [format "ECO: core clock at SS, mean %.1f, spread %.1f ps" $mean [expr {$latest - $earliest}]]
 }
 
 # Removing or cloning cells and swapping pins on the routed database
@@ -302,7 +185,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 puts "ECO: [llength $changed] cells added, resized or moved in the $eco_mode round"
 
-if {![llength $changed] && ![llength $eco_touched_nets]} {
+if {![llength $changed]} {
   # Nothing to route: the input stands as the round's database.
   file copy -force $stages/$eco_input.odb $stages/$eco_output.odb
   file copy -force $stages/$eco_input.spef $stages/$eco_output.spef
@@ -342,7 +225,7 @@ foreach inst $changed {
     }
   }
 }
-set touched [lsort -unique [concat $touched $eco_touched_nets]]
+set touched [lsort -unique $touched]
 puts "ECO: wires of [destroy_wires $touched] of [llength $touched] touched nets removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_output}_overflow.rpt -verbose
 

@@ -64,41 +64,89 @@ report_stage grt_routed [list overflow $first_overflow]
 # Repair with routed parasitics
 # ------------------------------------------------------------------------------
 
-# Repair runs on the routed estimate, inside the router's incremental mode,
-# so that every net it changes is routed again. Repairs outside that mode
-# left 132 nets without guides, which the detailed router skipped without
-# a word. Extracted wires after detailed routing cost the worst paths about
-# 70 ps more than this estimate, so setup is repaired with 40 ps to spare,
-# and again after the hold buffers. Slews and loads keep a margin for the
-# same reason.
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 40 -repair_tns 100
-repair_timing -hold -hold_margin 15
-repair_timing -setup -setup_margin 40 -repair_tns 100
-detailed_placement
-tee -file $reports/grt_congestion.rpt -append [list \
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_overflow.rpt -verbose]
-check_placement -verbose
+# The global route's estimate reads the detailed route's extracted wires
+# too kindly. Against the extraction of the last clean build (route stage
+# of commit 41ce2f4), the estimate's wire capacitance was 14% short on
+# nets above 5 fF (1.5% on smaller ones), and its total wire resistance
+# 1 to 12% long. Setup that read +21.6 ps at SS on the estimate was
+# -86.7 ps after detailed routing, on decode paths of fanout-10 buffer
+# chains whose loads grew by a quarter; the repair's margin of 40 ps did
+# not cover that. Setup is therefore repaired on an estimate with the
+# signal layers' capacitance raised by the measured 15%, with their
+# resistance as the platform states it; slews and loads too. Hold is
+# repaired on the plain estimate, which is the pessimistic one for hold.
+set wire_cap_scale 1.15
+set wire_res_scale 1.0
+
+# Scales the platform's signal-layer RC (M2 to M7) by the given factors.
+proc set_signal_rc {cap_scale res_scale} {
+  global platform
+  set channel [open $platform/setRC.tcl]
+  set layers 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+      set_layer_rc -layer $layer -resistance [expr {$res * $res_scale}] -capacitance [expr {$cap * $cap_scale}]
+      incr layers
+    }
+  }
+  close $channel
+  if {$layers != 6} {
+    error "set_signal_rc found $layers of the six signal layers in the platform's setRC.tcl"
+  }
+}
+
+# One repair session in the router's incremental mode, so that every net
+# it changes is routed again (repairs outside that mode left 132 nets
+# without guides, which the detailed router skipped without a word). The
+# estimate is set up before the mode starts, since a change of RC inside
+# it stops the next estimate on EST-0104.
+proc repair_session {cap_scale res_scale body} {
+  global reports
+  set_signal_rc $cap_scale $res_scale
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  uplevel 1 $body
+  detailed_placement
+  tee -file $reports/grt_congestion.rpt -append [list \
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_overflow.rpt -verbose]
+  check_placement -verbose
+}
+
+proc setup_figure {label} {
+  puts [format "GRT: %s, setup at SS %.2f ps, %d endpoints failing" $label \
+    [sta::worst_slack -max -scene slow] [sta::endpoint_violation_count max]]
+}
+
+proc repair_all {} {
+  global wire_cap_scale wire_res_scale
+  repair_session $wire_cap_scale $wire_res_scale {
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -setup_margin 30 -repair_tns 100
+  }
+  repair_session 1.0 1.0 {
+    repair_timing -hold -hold_margin 15
+  }
+  repair_session $wire_cap_scale $wire_res_scale {
+    repair_timing -setup -setup_margin 30 -repair_tns 100
+  }
+  estimate_parasitics -global_routing
+  setup_figure "after repair, scaled wires"
+  set_signal_rc 1.0 1.0
+  estimate_parasitics -global_routing
+  setup_figure "after repair, plain estimate"
+}
+
+repair_all
 
 # The incremental pass routes only the changed nets around the others, and
 # once left one overflow on M4 after 1,800 new buffers. Every net is then
 # routed again from scratch. That moved hold at FF from +7 to -20 ps on
 # short scan paths and doubled the slew misses at sign-off (318 pins), so
-# slews, hold and setup are repaired once more on the new routes, in the
-# incremental mode.
+# slews, hold and setup are repaired once more on the new routes.
 if {[total_overflow $reports/grt_congestion.rpt] ne "0"} {
   tee -file $reports/grt_congestion.rpt -append [list \
     global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/grt_overflow.rpt -verbose]
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 10
-  repair_timing -hold -hold_margin 15
-  repair_timing -setup -setup_margin 40 -repair_tns 100
-  detailed_placement
-  tee -file $reports/grt_congestion.rpt -append [list \
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_overflow.rpt -verbose]
-  check_placement -verbose
+  repair_all
 }
 
 # ------------------------------------------------------------------------------
@@ -124,7 +172,13 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $reports/grt_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $reports/grt_hold.rpt
 set overflow [total_overflow $reports/grt_congestion.rpt]
-report_stage grt [list overflow $overflow antenna_nets $antenna_nets]
+set_signal_rc $wire_cap_scale $wire_res_scale
+estimate_parasitics -global_routing
+set scaled_wns [sta::worst_slack -max -scene slow]
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $reports/grt_setup_scaled.rpt
+set_signal_rc 1.0 1.0
+estimate_parasitics -global_routing
+report_stage grt [list overflow $overflow antenna_nets $antenna_nets setup_wns_slow_scaled_ps $scaled_wns]
 
 save_stage grt
 if {$overflow ne "0"} {
