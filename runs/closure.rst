@@ -246,3 +246,68 @@ cannot meet the latest-arrival rule there.
 What was not run: the shift-mode round, the swap stage, the final stage,
 the views and sign-off on the new build; the repair rounds' detailed route
 at a smaller change; the own checks on the new build.
+
+7. Global route against the extracted wires
+-------------------------------------------
+
+The new build's setup fell from +21.6 ps on the global route's estimate to
+-86.7 ps on the detailed route's extraction. The estimate of that build's
+global-route stage was written as a SPEF (``estimate_parasitics
+-global_routing -spef_file``) and compared with the route stage's SPEF net
+by net (``scripts/spef_compare.py``; ratios are extracted over estimated):
+
+.. code-block:: text
+
+     estimate    nets  capacitance  resistance
+      >= 0 fF   20333        1.015       0.881
+      >= 5 fF    3828        1.117       0.955
+     >= 10 fF    1557        1.140       0.978
+     >= 15 fF     906        1.137       0.972
+     >= 20 fF     505        1.141       0.976
+     >= 25 fF     168        1.138       0.991
+     >= 30 fF      94        1.092       0.965
+
+So the estimate's wire capacitance is 12 to 14% short on every net above
+5 fF, while its wire resistance is not short. The same global-routed
+database, timed at SS with the signal layers' capacitance scaled and the
+resistance scaled or not, read:
+
+====================  ====================  ==========  ==============
+Capacitance scale     Resistance scale      WNS (ps)    TNS (ns)
+====================  ====================  ==========  ==============
+1.00                  1.00                  +21.6       0
+1.15                  1.00                  -65.2       -2.34
+1.15                  1.10                  -73.5       -3.62
+1.15                  1.30                  -96.3       -7.34
+====================  ====================  ==========  ==============
+
+With the capacitance alone raised by 15%, the worst core path is the one
+that failed after detailed routing (``u_regs.dbg_rec_entry[4]`` to
+``u_regs.entry_q[7]``), at -48.9 ps against -86.7 extracted, with the
+loads of its buffer chain within 1 to 5 fF of the extracted ones. A higher
+resistance scale made long repeated reset nets the worst paths, which the
+extraction does not show, so the resistance stays as the platform states
+it.
+
+The global-route stage therefore repairs slews, loads and setup (margin
+30 ps) on an estimate with 15% more signal capacitance, and hold (margin
+15 ps) on the plain estimate, each in an incremental session of its own
+(the RC is set before the session starts, as a change inside it stops the
+next estimate on EST-0104). The functional repair round no longer adds
+balancing stages to the tree.
+
+Run 22 is that stage on the placed and tree-built database of the new
+build (checkout at afa7fd6; its earlier stages are unchanged in content):
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 1478 buffers in 733 nets.
+       final |       0 |      95 |        6 |      0 |     8 |    +0.0% |   30.695 | ...
+   [INFO RSZ-0032] Inserted 105 hold buffers.
+   GRT: after repair, scaled wires, setup at SS 30.43 ps, 0 endpoints failing
+   GRT: after repair, plain estimate, setup at SS 58.07 ps, 0 endpoints failing
+   Total          2792032       1214449           43.50%             0 /  0 /  0
+
+Every incremental session ended with no overflow. Against run 19 (the same
+stage before the change), cells rose from 57,088 to 57,496 and the design
+area from 14,586 to 14,679 um2; the core spread at SS read 82.7 ps.

@@ -31,6 +31,9 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
 18    tree of run 20 (fabric  +4.2 ps      0          +12.6 ps    n/a       n/a         14,339      closure.rst
       delay, restitch)
 19    global route of run 20  +21.6 ps     0          +7.9 ps     0         n/a         14,586      closure.rst
+22    global route of run 20  +58.1 ps     0          +15.0 ps    0         n/a         14,679      closure.rst
+      repaired on 15% more    (+30.4 ps
+      wire capacitance        scaled)
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================
 
 Runs after detailed routing (extracted wires):
