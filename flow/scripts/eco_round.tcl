@@ -65,6 +65,87 @@ proc read_mode {} {
   set_propagated_clock [all_clocks]
 }
 
+# Pins whose slew breaks its limit at SS on the extracted wires, from the
+# check's own report
+proc slew_violators {file} {
+  tee -file $file -quiet {report_check_types -max_slew -max_capacitance -violators -scene slow}
+  set pins {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+
+# The next stronger cell of a driver's family and threshold voltage, by the
+# kit's names (BUFx2 to BUFx3, AND2x2 to AND2x4), with the same pins, or ""
+proc stronger_master {master} {
+  set name [$master getName]
+  if {![regexp {^([A-Za-z0-9]*x)(\d+)(p\d+)?f?_ASAP7_75t_(L|SL|R)$} $name -> family drive fraction vt]} {
+    return ""
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best ""
+  set best_drive 1000
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set other_name [$other getName]
+      if {![regexp "^${family}(\\d+)f?_ASAP7_75t_${vt}\$" $other_name -> other_drive]} continue
+      if {$other_drive <= $drive || $other_drive >= $best_drive} continue
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
+      if {![llength [get_lib_cells -quiet */$other_name]]} continue
+      set best $other
+      set best_drive $other_drive
+    }
+  }
+  return $best
+}
+
+# Drivers of nets whose slew breaks the limit on the extracted wires are
+# sized up one drive step at a time, a few passes over the check's report.
+# Resized cells keep their nets, so only their own wires are routed again.
+proc size_slew_drivers {passes} {
+  global reports eco_output
+  set block [ord::get_db_block]
+  set sized 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set drivers {}
+    foreach pin_name [slew_violators $reports/${eco_output}_slew_pass.rpt] {
+      set pin [get_pins -quiet $pin_name]
+      if {![llength $pin]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} continue
+      # The clock tree is left as built.
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        lappend drivers [get_name [get_cells -of_objects $driver]]
+      }
+    }
+    set drivers [lsort -unique $drivers]
+    if {![llength $drivers]} break
+    set step 0
+    foreach name $drivers {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set master [stronger_master [$inst getMaster]]
+      if {$master eq ""} {
+        puts "ECO: no stronger cell for $name ([[$inst getMaster] getName])"
+        continue
+      }
+      $inst swapMaster $master
+      incr step
+    }
+    puts "ECO: slew pass $pass, [llength $drivers] drivers, $step sized up"
+    incr sized $step
+    if {!$step} break
+  }
+  return $sized
+}
+
 proc round_figures {name} {
   global reports
   set figures {}
@@ -120,23 +201,21 @@ global_route -start_incremental
 read_mode
 set_repair_dont_use
 
+# The placement estimate in the incremental mode comes before the extracted
+# wires are read, as a swapped or inserted cell is estimated when the
+# resizer edits it.
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-
-# repair_design stops on EST-0104 (inconsistent parasitics state) with the
-# extracted wires read, so slews and loads are repaired on placement
-# estimates, with a margin for the longer routes, before they are read.
-if {$eco_mode eq "func"} {
-  estimate_parasitics -placement
-  repair_design -slew_margin 30 -cap_margin 10
-}
 
 # The SDC is read again on the extracted wires, since it measures the
 # tree's mean arrival for the port budgets.
 read_round_parasitics $eco_input
 read_mode
 round_figures ${eco_output}_before
+
 
 # The core clock's spread is reported, not changed: balancing stages added
 # here (1,423 BUFx2 in front of early drivers, build of 41ce2f4) left the
@@ -154,8 +233,19 @@ if {$eco_mode eq "func"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning \
     -skip_pin_swap -skip_last_gasp
 }
-repair_timing -hold -hold_margin 10
-mend_hold 3 5
+repair_timing -hold -hold_margin 5
+mend_hold 3 2
+
+# repair_design stops on EST-0104 (inconsistent parasitics state) with the
+# extracted wires read, and on placement estimates it inserted 436 buffers
+# in the build of 41ce2f4 while 59 slew misses stayed on the extracted
+# wires, and setup fell from -86.7 to -115.8 ps. Slews and loads are
+# therefore mended on the extracted wires, last, by sizing up the drivers
+# of the failing nets; a setup repair after such a swap stopped on
+# EST-0104.
+if {$eco_mode eq "func"} {
+  size_slew_drivers 3
+}
 
 # ------------------------------------------------------------------------------
 # Legalization with every other cell locked
