@@ -311,3 +311,53 @@ build (checkout at afa7fd6; its earlier stages are unchanged in content):
 Every incremental session ended with no overflow. Against run 19 (the same
 stage before the change), cells rose from 57,088 to 57,496 and the design
 area from 14,586 to 14,679 um2; the core spread at SS read 82.7 ps.
+
+8. Detailed route and the repair rounds
+---------------------------------------
+
+Run 23 is the build from an empty build folder in a fresh clone at
+afa7fd6 (the global-route change above). Its stages through the global
+route equal run 22's in content and figures. Its detailed route ended
+clean, and setup on the extracted wires held:
+
+.. code-block:: text
+
+   route: done in 3238 s
+   setup_wns_slow_ps                2.05
+   hold_wns_fast_ps                 6.98
+   core_skew_slow_ps               92.51
+   drc_violations                      0
+
+Setup after detailed routing moved from -86.7 ps (run 20) to +2.05 ps.
+
+Its functional round, still with repair_design on placement estimates,
+changed 205 cells, routed them with no violation and took setup at SS to
++12.8 ps, in 31 minutes; 25 slew misses stayed on the extracted wires (31
+before). The shift-mode round then stopped at its first hold repair:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+In shift mode the round had made no placement estimate inside the
+incremental mode (only the functional round did, ahead of its
+repair_design). Both rounds now make it right after the mode starts, and
+the shift round then ran through its hold repair on run 23's functional
+database with nothing to repair (hold at FF +9.5 ps in shift mode). On
+the routed database of run 20, a trial of the changed functional round up
+to legalization read (run 24):
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 68 instances: 14 up, 0 up match, 0 down, 54 VT
+   (setup at SS -86.7 to +5.2 ps)
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   ECO: slew pass 0, 23 drivers, 19 sized up
+   ECO: slew pass 1, 9 drivers, 5 sized up
+   ECO: no stronger cell for _48084_ (BUFx24_ASAP7_75t_SL)
+   ECO: slew pass 2, 9 drivers, 3 sized up
+   ECO: 80 cells added, resized or moved in the func round
+
+A first version sized the slew drivers before the setup repair, and the
+setup repair then stopped on EST-0104, so the sizing comes last. Two nets
+driven by BUFx24 have no stronger cell and keep their slew misses.

@@ -62,4 +62,14 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
       95926f7, route
 21    run 20, functional      -80.0 ps     n/a        +6.5 ps     0         10,898,     n/a         closure.rst
       repair round                                                          stopped
+23    clean build of afa7fd6, +2.05 ps     0          +6.98 ps    0         0 router    14,679      closure.rst
+      route
+23    run 23, functional      +12.8 ps     0          +9.5 ps     0         0 router    n/a         closure.rst
+      round (placement-
+      estimate slews); shift
+      round stopped (EST-0104)
+24    changed functional      +5.2 ps      0          +6.3 ps     n/a       not routed  n/a         closure.rst
+      round on run 20's
+      routed database, to
+      legalization
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================
