@@ -122,18 +122,19 @@ proc size_slew_drivers {passes} {
       set db_net [$block findNet [get_full_name $net]]
       if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} continue
       foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        lappend drivers [get_name [get_cells -of_objects $driver]]
+        lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       }
     }
     set drivers [lsort -unique $drivers]
     if {![llength $drivers]} break
     set step 0
-    foreach name $drivers {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} continue
+    # The database instances are taken from the timer's, since a flop's
+    # name with brackets was not found by name (four drivers in the build
+    # of 2fcc9e0, whose 16 slew misses stayed).
+    foreach inst $drivers {
       set master [stronger_master [$inst getMaster]]
       if {$master eq ""} {
-        puts "ECO: no stronger cell for $name ([[$inst getMaster] getName])"
+        puts "ECO: no stronger cell for [$inst getName] ([[$inst getMaster] getName])"
         continue
       }
       $inst swapMaster $master
