@@ -36,6 +36,27 @@ foreach net [$block getNets] {
 }
 puts "Final: $renamed nets renamed apart from their instances"
 
+# A net that keeps a port's name after the port has moved to another net
+# is written by write_verilog as that port's bit, which joins the two nets.
+# Scan restitching leaves such nets: the old chain end's functional net
+# stays named scan_out[N] when scan_out[N] moves to the new chain end, and
+# in the build of 2fcc9e0 six of them reached the netlist, where they
+# drove the ports against the new chain ends and fed wrong values to 49
+# registers and one macro input (sign-off's structure, equiv and gatesim).
+# Such nets take the port's name with the brackets spelled out.
+set port_clashes 0
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq $net} continue
+  set name "[string map {[ _ ] {}} [$net getName]]_net"
+  if {[$block findNet $name] ne "NULL"} {
+    error "final: cannot rename [$net getName] to $name, which exists"
+  }
+  $net rename $name
+  incr port_clashes
+}
+puts "Final: $port_clashes nets renamed apart from ports that they no longer reach"
+
 # ------------------------------------------------------------------------------
 # Database, DEF and netlist
 # ------------------------------------------------------------------------------
