@@ -604,9 +604,9 @@ largest accepted. The block is therefore about 13% below 50,000 instances,
 and no logic is added to reach that figure. The locked ceiling is 100,000
 cells.
 
-The measured counts of the build of commit 646eb30 are listed below. The
+The measured counts of the build of commit 746fa65 are listed below. The
 ``logic_cells`` and ``synth_cells`` figures are those of sign-off's size
-check in the run ``build/signoff/rbt``. The split of the final database is
+check in that build's recorded run. The split of the final database is
 printed by ``scripts/cell_counts.tcl`` from ``build/stages/rbt_synth.v`` and
 ``build/stages/final.odb`` of the same build, by the instance names and
 masters that each flow stage gives.
@@ -617,23 +617,24 @@ Count                                         Cells   Area (um2)
 synthesized logic cells (``logic_cells``)     43,669
 synthesized standard cells (``synth_cells``)  48,406
 synthesized flops                             9,533
-final logic from synthesis, with ties         48,504  7,278.2
-final clock tree                              1,934   398.7
-final hold buffers                            9,872   719.7
-final port buffers                            288     21.1
-final slew, load and setup buffers            2,291   495.1
+final logic from synthesis, with ties         48,503  7,281.7
+final clock tree                              2,197   417.9
+final hold buffers                            3,717   271.0
+final port buffers                            286     21.0
+final slew, load and setup buffers            2,792   605.5
 final scan lockup latch                       1       0.2
-final standard cells                          62,890  8,913.1
+final standard cells                          57,496  8,597.2
 taps and row-end taps                         3,883   113.2
-fill and decap                                70,612  6,845.6
+fill and decap                                70,617  7,161.5
 SRAM macros                                   12      5,969.0
 ============================================  ======  ==========
 
 The clock tree holds the tree buffers and dummy loads, the local drivers and
 clock gate copies, the delay, root and SRAM clock buffers. The hold buffers
-came to 9,872 against the 3,700 estimated, and the final standard cells take
-8,913 um2 against 7,200. Timing and other measured figures are recorded in
-runs/.
+came to 3,717 against the 3,700 estimated (9,872 in the build of 646eb30,
+before the scan chains were restitched after the tree), and the final
+standard cells take 8,597 um2 against 7,200. Timing and other measured
+figures are recorded in runs/.
 
 ====================
 14. Protocol models

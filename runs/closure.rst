@@ -361,3 +361,39 @@ to legalization read (run 24):
 A first version sized the slew drivers before the setup repair, and the
 setup repair then stopped on EST-0104, so the sizing comes last. Two nets
 driven by BUFx24 have no stronger cell and keep their slew misses.
+
+9. The scan_out nets in the written netlist
+-------------------------------------------
+
+Run 25 is run 23 carried through the changed functional round, the shift
+round, the swap and final stages, views and sign-off (checkout at
+2fcc9e0). Timing held (setup +12.7 ps at SS, no hold miss in either
+mode, 16 slew pins over at SS), but sign-off failed the function of the
+written netlist:
+
+.. code-block:: text
+
+   FAIL  structure    fail drivers: 6 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[1], scan_out[2], scan_out[3], scan_out[4], scan_out[5] and 1 more
+   FAIL  equiv        fail registers: 49 of 9533 registers' next states differ from the synthesised netlist: u_bridge.access_rdata[16], u_lookup.g_bank[0].u_bank.result_new[0], ...
+                      fail macros: 1 of 748 macro inputs differ from the synthesised netlist: u_cmd_in.g_record[2].u_record.u_macro/wd_in[14]
+   FAIL  gatesim      fail final/test=virus: ... BENCH FAIL cycle 525: disp: tag 1ce35 released before die 0 flushed the write notified in cycle 497
+   ERROR power        error run: the workload test=virus fails on the final netlist
+
+Equivalence of the earlier stages' databases (each renamed apart from its
+instances as the route stage does) failed alike from the tree stage on,
+and the macro input was traced back through the stages. In the legalized
+database before the tree, the net named ``scan_out[4]`` joined the port
+and a functional load (the old end of chain 4, ``u_cmd_in.record_wd_q[70]``,
+whose output feeds ``wd_in[14]`` of record memory 2 through a repair
+buffer). Restitching after the tree moved the port to the new chain end,
+and the old net kept its name. write_verilog then wrote that net as the
+port's bit, so the functional load and the port were joined and driven
+by both chain ends. Six nets had this form (``scan_out[1]`` to
+``scan_out[6]``).
+
+The final stage now renames any net that carries a port's name without
+reaching that port (``scan_out_N_net``), before the database, the DEF, the
+netlist and the SPEF are written. Its cause lies in the tree stage's
+restitching, which should rename the old net when it moves the port; that
+change would rebuild every stage from the tree on, about three hours, so
+it is left for the next build and listed in the README.
