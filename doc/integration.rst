@@ -9,11 +9,10 @@ array with its pins on the four edges that face the units it talks to. It is
 memories inside. The ports, formats and registers are specified in the
 document "Putty-RBT interface".
 
-Unless a row says otherwise, the measured figures below come from the build
-of commit 646eb30, with sign-off run ``build/signoff/rbt`` made from a
-checkout at b0fc91a (SIGNOFF OPEN) and the block's own checks of
-``scripts/checks/run_all.sh`` on that build. The block is not signed off. The
-items still open are listed in section 10.
+Release 1.0 (commit a20a632) is signed off: its release run ends SIGNOFF
+PASS. Sections 1 to 9 still give the figures of the build of commit 646eb30
+unless a row says otherwise; the release figures are in the README and in
+runs/closure.rst, section 10, and section 10 below lists what changed.
 
 =============
 1. Clocks
@@ -306,13 +305,11 @@ report".
 10. Status
 =============
 
-The block is not signed off. In the sign-off run of the build of 646eb30,
-25 checks pass and two are open. The items below stand as misses.
-
-* Shift-mode hold misses by 36.4 ps at FF on 49 endpoints inside the
-  register bridge. The functional mode meets hold at every corner.
-* 322 pins exceed the 0.32 ns slew limit at SS.
-* The core clock skew of section 1 misses the 80 ps limit.
-
-A change of the global-route repair that addresses the slew misses has not
-yet been through sign-off.
+Release 1.0 (commit a20a632) is signed off (SIGNOFF PASS, 29 checks). In
+its build, setup at SS is +12.2 ps, hold +7.0 ps at FF in both modes, no
+pin exceeds the slew limit, and IR drop is 2.09% on VDD and 1.36% on VSS at
+77.51 mW. The block's own clock_tree check misses: core clock insertion
+earliest, mean and latest 270, 300 and 370 ps at SS (spread 100 ps), 201,
+227 and 290 ps at TT (88 ps), and 162, 185 and 244 ps at FF (82 ps),
+against 350 ps and 80 ps. The neighbours should build to the mean.
+The figures of sections 1 to 9 have not been renewed from this build.

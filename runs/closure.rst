@@ -397,3 +397,41 @@ netlist and the SPEF are written. Its cause lies in the tree stage's
 restitching, which should rename the old net when it moves the port; that
 change would rebuild every stage from the tree on, about three hours, so
 it is left for the next build and listed in the README.
+
+10. Release build
+-----------------
+
+Run 26 is run 23's clone brought to a20a632: the functional round with
+the slew drivers taken from the timer (17 cells sized, routed with no
+violation in 50 minutes), the shift round (nothing to repair), the swap
+stage, the final stage with the port-name rename (six nets), the views,
+then ``signoff run signoff/rbt.toml --record`` and ``--release``:
+
+.. code-block:: text
+
+   ECO: slew pass 0, 15 drivers, 15 sized up
+   ECO: slew pass 1, 1 drivers, 1 sized up
+   ECO: func round, 17 cells changed, 0 routing violations
+   Final: 6 nets renamed apart from ports that they no longer reach
+   SIGNOFF PASS rbt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==================================  ==================  ==================
+Figure                              Build of 646eb30    Build of a20a632
+==================================  ==================  ==================
+setup at SS (sign-off)              +6.1 ps             +12.2 ps
+hold, worst mode and corner         -36.4 ps            +7.0 ps
+slew pins over 0.32 ns at SS        322                 0
+hold buffers                        9,872               3,717
+final standard cells                62,890              57,496
+VDD / VSS drop                      2.18% / 1.37%       2.09% / 1.36%
+clock_tree own check, SS            latest 390, spread  latest 370, spread
+                                    103 ps              100 ps
+verdict                             SIGNOFF OPEN        SIGNOFF PASS
+==================================  ==================  ==================
+
+The own checks of ``make signoff`` on this build: scan_shift, vt_share,
+outline and power_ratio pass, xprop passes, clock_tree misses (signoff/
+pending). The ``make signoff`` sign-off run of the build failed only its
+``record`` check, as it compared the new figures with runs/signoff.csv of
+the build of 646eb30; the record run renewed the file before the release
+run.

@@ -72,4 +72,11 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
       round on run 20's
       routed database, to
       legalization
+25    run 23 through sign-off +12.7 ps     0          +7.0 ps     0         0 router,   8,597 of    closure.rst
+      (checkout 2fcc9e0)                                                    deck pass   cells
+                                                                            (FAIL:
+                                                                            netlist)
+26    release 1.0: build of   +12.2 ps     0          +7.0 ps     0         0 router,   8,597 of    closure.rst,
+      a20a632, SIGNOFF PASS                           (both                 deck pass   cells       signoff.csv
+                                                      modes, FF)
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================

@@ -327,3 +327,33 @@ takes 11 s, the netlists 6 s, the GDS check 4 s, each model check about
   or LVS. The abstract has no antenna data, since ASAP7 has no antenna
   rules, and has not been read by a router at a top.
 - The netlists were not simulated here. rbt.v equals final.v byte for byte.
+
+8. Views of release 1.0
+-----------------------
+
+``make signoff`` built every view of the build of a20a632, and each check
+of flow/views.mk passed on them. Its model comparison
+(``build/views/work/model_check.rst``, made by
+flow/scripts/views_model_check.py) gave these largest differences of the
+models from flat timing, in ps:
+
+======  ============  =======================  =============
+Corner  Figure        Largest difference (ps)  With OCV (ps)
+======  ============  =======================  =============
+SS      setup         0.0                      43.8
+SS      hold          0.0                      23.4
+SS      latest out    2.6                      2.7
+SS      earliest out  342.3                    325.2
+FF      setup         0.0                      24.1
+FF      hold          0.0                      15.0
+FF      latest out    1.4                      1.5
+FF      earliest out  244.5                    232.3
+TT      setup         0.0                      31.2
+TT      hold          0.0                      18.5
+TT      latest out    1.9                      2.0
+TT      earliest out  279.5                    265.5
+======  ============  =======================  =============
+
+The misses are those of section 4: no OCV in the models and no earliest
+clock-to-output arc. Sections 1 to 7 describe the views of the build of
+646eb30 and were not rewritten for this build.
