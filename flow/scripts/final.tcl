@@ -43,7 +43,10 @@ puts "Final: $renamed nets renamed apart from their instances"
 # in the build of 2fcc9e0 six of them reached the netlist, where they
 # drove the ports against the new chain ends and fed wrong values to 49
 # registers and one macro input (sign-off's structure, equiv and gatesim).
-# Such nets take the port's name with the brackets spelled out.
+# Restitching now renames the old chain ends itself (flow/scripts/restitch.tcl);
+# this pass stays as a guard for any other stage that leaves such a net, and
+# the stage log gives its count. Such nets take the port's name with the
+# brackets spelled out.
 set port_clashes 0
 foreach net [$block getNets] {
   set bterm [$block findBTerm [$net getName]]

@@ -144,6 +144,7 @@ proc output_net {inst} {
 
 # Old scan connections off, and buffers that served only them removed
 set old_nets {}
+set renamed_ends 0
 foreach flops [concat $chains [list $fabric_order]] {
   foreach inst $flops {
     set si [$inst findITerm SI]
@@ -161,9 +162,28 @@ lappend old_nets [[$latch findITerm D] getNet]
 [$latch findITerm D] disconnect
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
-  lappend old_nets [$port getNet]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    error "restitch: scan_out\[$chain\] is not connected"
+  }
+  lappend old_nets $net
   $port disconnect
+  # The old chain end's net keeps its functional loads. Left with the port's
+  # name, write_verilog would write it as the port's bit and join it to the
+  # new chain end, so it takes the name with the brackets spelled out.
+  if {[$net getName] eq [$port getName]} {
+    set name "scan_out_${chain}_net"
+    if {[$block findNet $name] ne "NULL"} {
+      error "restitch: cannot rename [$net getName] to $name, which exists"
+    }
+    $net rename $name
+    if {[$net getName] ne $name} {
+      error "restitch: renaming [$port getName]'s old net to $name failed"
+    }
+    incr renamed_ends
+  }
 }
+puts "Restitch: $renamed_ends old chain-end nets renamed apart from their scan_out ports"
 
 set removed 0
 while {[llength $old_nets]} {
