@@ -398,7 +398,9 @@ gated flops and none stays unknown after it.
 =========
 
 The block has full scan with SDFH flops in eight chains, balanced to within
-one flop and stitched after global placement in placement order. The fabric
+one flop. They are stitched after global placement in placement order and
+reordered after the clock tree, so that consecutive flops share a local clock
+driver where the balance allows. The fabric
 domain's flops sit at the tail of one chain behind a lockup latch that is
 transparent while the core clock is low, to absorb the skew between the two
 clock trees. ``scan_out`` is tied low in the RTL.

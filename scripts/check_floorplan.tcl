@@ -363,18 +363,18 @@ foreach inst [$block getInsts] {
 check [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
 
 # Unscanned flops: only those with an asynchronous clear (reset synchronizers,
-# AHB early capture) and synchronizer stages
+# AHB early capture) and the synchronizers' first stages
 set unscanned {}
 set stray {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match DFF* $master]} continue
   lappend unscanned [$inst getName]
-  if {![string match DFFASR* $master] && ![string match {*.stage_q\\\[*} [$inst getName]]} {
+  if {![string match DFFASR* $master] && ![string match {*_sync.capture_q*} [$inst getName]]} {
     lappend stray [$inst getName]
   }
 }
-check [expr {![llength $stray]}] "[llength $unscanned] flops not scanned, all asynchronous or synchronizer stages; others: [lrange $stray 0 9]"
+check [expr {![llength $stray]}] "[llength $unscanned] flops not scanned, all asynchronous or synchronizer first stages; others: [lrange $stray 0 9]"
 if {[llength $lengths]} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   check [expr {[llength $lengths] == 8 && $spread <= 1}] "8 chains balanced within one flop: $lengths"

@@ -33,7 +33,7 @@ sdc  = ["constraints/rbt_shift.sdc"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after global placement; scan_out is tied low in the RTL"
+reason = "scan chains are stitched after global placement and reordered after the clock tree; scan_out is tied low in the RTL"
 
 # Coverage
 [[coverage.exclude]]

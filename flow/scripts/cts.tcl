@@ -247,10 +247,43 @@ proc neighbour_points {inst} {
   return $points
 }
 
-proc move_out_of_keep_out {} {
+# The point just outside a keep-out area, off the macros and inside the core,
+# with the least summed distance to the given points
+proc best_point_outside {box points} {
   global keep_out macro_boxes
   set core [[ord::get_db_block] getCoreArea]
   set step [dbu 3.0]
+  lassign $box left bottom right top
+
+  # Candidates every 2 um along a ring 3 um outside the area
+  set candidates {}
+  for {set cx [expr {$left - $step}]} {$cx <= $right + $step} {incr cx [dbu 2.0]} {
+    lappend candidates [list $cx [expr {$bottom - $step}]] [list $cx [expr {$top + $step}]]
+  }
+  for {set cy [expr {$bottom - $step}]} {$cy <= $top + $step} {incr cy [dbu 2.0]} {
+    lappend candidates [list [expr {$left - $step}] $cy] [list [expr {$right + $step}] $cy]
+  }
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate cx cy
+    if {[inside $cx $cy [concat $keep_out $macro_boxes]]} continue
+    if {$cx < [$core xMin] || $cx >= [$core xMax] || $cy < [$core yMin] || $cy >= [$core yMax]} continue
+    set length 0
+    foreach point $points {
+      lassign $point px py
+      incr length [expr {abs($cx - $px) + abs($cy - $py)}]
+    }
+    if {![llength $best] || $length < [lindex $best 0]} {
+      set best [list $length $cx $cy]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Each moved buffer is kept with the area that it was moved out of.
+set moved_buffers {}
+proc move_out_of_keep_out {} {
+  global keep_out moved_buffers
   set moved 0
   foreach inst [upper_tree_buffers] {
     lassign [$inst getLocation] x y
@@ -262,43 +295,121 @@ proc move_out_of_keep_out {} {
       }
     }
     if {$box eq ""} continue
-    lassign $box left bottom right top
-
-    # Candidates every 2 um along a ring 3 um outside the area
-    set candidates {}
-    for {set cx [expr {$left - $step}]} {$cx <= $right + $step} {incr cx [dbu 2.0]} {
-      lappend candidates [list $cx [expr {$bottom - $step}]] [list $cx [expr {$top + $step}]]
-    }
-    for {set cy [expr {$bottom - $step}]} {$cy <= $top + $step} {incr cy [dbu 2.0]} {
-      lappend candidates [list [expr {$left - $step}] $cy] [list [expr {$right + $step}] $cy]
-    }
-    set points [neighbour_points $inst]
-    set best {}
-    foreach candidate $candidates {
-      lassign $candidate cx cy
-      if {[inside $cx $cy [concat $keep_out $macro_boxes]]} continue
-      if {$cx < [$core xMin] || $cx >= [$core xMax] || $cy < [$core yMin] || $cy >= [$core yMax]} continue
-      set length 0
-      foreach point $points {
-        lassign $point px py
-        incr length [expr {abs($cx - $px) + abs($cy - $py)}]
-      }
-      if {![llength $best] || $length < [lindex $best 0]} {
-        set best [list $length $cx $cy]
-      }
-    }
+    set best [best_point_outside $box [neighbour_points $inst]]
     if {![llength $best]} {
       puts "CTS: no place outside the keep-out area for [$inst getName]"
       continue
     }
-    $inst setLocation [lindex $best 1] [lindex $best 2]
+    $inst setLocation {*}$best
     $inst setPlacementStatus PLACED
+    lappend moved_buffers [list $inst $box]
     incr moved
   }
   return $moved
 }
 
 puts "CTS: [move_out_of_keep_out] tree buffers moved out of the channels and the hot spot"
+
+# ------------------------------------------------------------------------------
+# Moved tree buffers split by side
+# ------------------------------------------------------------------------------
+
+# A buffer moved out of an area goes to the side where the sum of its pins'
+# distances is least, and its loads on the far side then hang on one long
+# wire. In the build of a20a632 the four level-5 buffers that went to the
+# south strip under the hot spot drove 19 to 24 leaf buffers up to 50 um
+# into it, and their registers were the latest of the tree (up to 370 ps at
+# SS against a mean of 300, 90 ps from their input to the leaf buffers').
+# Each moved buffer of the last level with leaves more than 30 um away
+# gets a copy on the same input net, just outside the same area nearest to
+# those leaves and to the input's driver, and each leaf then takes the nearer
+# of the two. Copies at the upper levels loaded the nets above them and made
+# every branch about 15 ps later, so those levels are left whole.
+set split_reach [dbu 30.0]
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  return {}
+}
+
+set splits 0
+foreach entry $moved_buffers {
+  lassign $entry inst box
+  set here [$inst getLocation]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads [load_pins $output_net]
+  set upper 0
+  foreach iterm $loads {
+    set name [[$iterm getInst] getName]
+    if {[string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name]} {
+      incr upper
+    }
+  }
+  if {$upper} continue
+  set far {}
+  foreach iterm $loads {
+    if {[manhattan $here [[$iterm getInst] getLocation]] > $split_reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] < 2} continue
+
+  # Place the copy for the far loads, then give each load the nearer buffer
+  # and place the copy once more for the loads that it keeps.
+  set group $far
+  set there {}
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set points [lmap iterm $group {[$iterm getInst] getLocation}]
+    lappend points [driver_point $input_net]
+    set there [best_point_outside $box $points]
+    if {![llength $there]} break
+    set group {}
+    foreach iterm $loads {
+      set point [[$iterm getInst] getLocation]
+      if {[manhattan $there $point] < [manhattan $here $point]} {
+        lappend group $iterm
+      }
+    }
+    if {[llength $group] < 2} break
+  }
+  if {![llength $there] || [llength $group] < 2 || [llength $group] == [llength $loads]
+      || [manhattan $there $here] < [dbu 20.0]} {
+    puts "CTS: [$inst getName] not split: no place outside 20 um or more nearer its far loads"
+    continue
+  }
+
+  set name "[$inst getName]_split"
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  if {[$output_net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$output_net getNonDefaultRule]
+  }
+  [$copy findITerm A] connect $input_net
+  [$copy findITerm Y] connect $net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation {*}$there
+  $copy setPlacementStatus PLACED
+  puts [format "CTS: %s split: %d of %d loads to a copy at (%.1f, %.1f), the rest at (%.1f, %.1f)" \
+    [$inst getName] [llength $group] [llength $loads] \
+    [um [lindex $there 0]] [um [lindex $there 1]] [um [lindex $here 0]] [um [lindex $here 1]]]
+  incr splits
+}
+puts "CTS: $splits moved tree buffers split"
 
 # ------------------------------------------------------------------------------
 # SRAM clocks
@@ -462,19 +573,40 @@ proc add_fabric_delay {} {
   incr fabric_delays
 }
 
+# The newest stage feeds the root buffer directly; removing it joins the
+# root to that stage's input again.
+proc remove_fabric_delay {} {
+  global block fabric_root fabric_delays
+  incr fabric_delays -1
+  set buffer [$block findInst fabric_clk_delay_$fabric_delays]
+  set net [$block findNet fabric_clk_delay_$fabric_delays]
+  set feed [[$buffer findITerm A] getNet]
+  set input [$fabric_root findITerm A]
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $input connect $feed
+}
+
 lassign [fabric_gap] gap core_mean fabric_mean
 puts [format "CTS: fabric tree %.1f ps before the core tree (core %.1f, fabric %.1f)" $gap $core_mean $fabric_mean]
 set stage_delay 0.0
-for {set round 0} {$round < 6 && $gap > 10.0} {incr round} {
-  # The first stage measures a stage's delay, the rest close the gap.
-  set count [expr {$stage_delay > 0 ? max(1, int(round($gap / $stage_delay))) : 1}]
+for {set round 0} {$round < 6 && ($gap > 10.0 || $gap < -10.0)} {incr round} {
+  # The first stage measures a stage's delay, the rest close the gap. A
+  # stage measured on the first one can differ from the later ones by a ps,
+  # and eight stages then overshoot by one: that one is taken off again.
+  set count [expr {$stage_delay > 0 ? max(1, int(round(abs($gap) / $stage_delay))) : 1}]
   for {set index 0} {$index < $count} {incr index} {
-    add_fabric_delay
+    if {$gap > 0} {
+      add_fabric_delay
+    } else {
+      remove_fabric_delay
+    }
   }
   detailed_placement
   estimate_parasitics -placement
   lassign [fabric_gap] new_gap core_mean fabric_mean
-  set stage_delay [expr {($gap - $new_gap) / $count}]
+  set stage_delay [expr {abs($gap - $new_gap) / $count}]
   set gap $new_gap
   puts [format "CTS: %d fabric delay stages, gap %.1f ps, %.1f ps a stage" $fabric_delays $gap $stage_delay]
 }
@@ -551,7 +683,7 @@ report_clock_latency -clocks core_clk -scenes slow
 report_clock_latency -clocks core_clk -scenes fast
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
-report_stage cts [list tree_buffers_in_keep_out $misplaced fabric_delay_stages $fabric_delays]
+report_stage cts [list tree_buffers_in_keep_out $misplaced fabric_delay_stages $fabric_delays split_tree_buffers $splits]
 
 if {$misplaced} {
   error "CTS: $misplaced tree buffers in a channel or the hot spot"

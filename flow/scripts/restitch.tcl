@@ -121,14 +121,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr start $length
 }
 
-# No chain may end on a synchronizer's first stage, since scan_out would
-# then be a second path out of it.
-proc first_stage {inst} {
-  return [regexp {(_sync|_reset)\.stage_q\[0\]} [string map {\\ {}} [$inst getName]]]
+# No chain may end on a synchronizer's stage, since scan_out would then be
+# a second path out of the synchronizer. Its first stage is not scanned, so
+# only the later ones can come last.
+proc sync_stage {inst} {
+  return [regexp {_sync\.(capture_q|stage_q)} [string map {\\ {}} [$inst getName]]]
 }
 for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
   set flops [lindex $chains $chain]
-  if {[first_stage [lindex $flops end]]} {
+  if {[sync_stage [lindex $flops end]]} {
     set flops [concat [lrange $flops 0 end-2] [list [lindex $flops end] [lindex $flops end-1]]]
     lset chains $chain $flops
   }

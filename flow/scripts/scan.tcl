@@ -15,19 +15,10 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Flops with an asynchronous clear (the reset synchronizers and the AHB early
 # capture flop) have no scan twin and stay as they are. The first stage of a
-# crossing synchronizer must not be scanned either: it is the stage_q flop of
-# a synchronizer whose D input sees no other flop of that synchronizer.
+# crossing synchronizer, rbt_sync's capture_q, samples the other clock domain
+# and is not scanned either. Its later stages (stage_q) are scan flops.
 proc is_first_stage {inst} {
-  set name [$inst getName]
-  if {![regexp {^(.*\.)stage_q\\?\[} $name -> prefix]} {
-    return 0
-  }
-  foreach pin [get_fanin -to [get_pins [get_full_name [get_cells $name]]/D] -flat -startpoints_only] {
-    if {[string first "${prefix}stage_q\[" [get_full_name $pin]] == 0} {
-      return 0
-    }
-  }
-  return 1
+  return [regexp {_sync\.capture_q} [string map {\\ {}} [$inst getName]]]
 }
 
 # ------------------------------------------------------------------------------
