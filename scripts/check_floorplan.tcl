@@ -375,6 +375,19 @@ foreach inst [$block getInsts] {
   }
 }
 check [expr {![llength $stray]}] "[llength $unscanned] flops not scanned, all asynchronous or synchronizer first stages; others: [lrange $stray 0 9]"
+
+# Synchronizer first stages sample the other domain and stay out of scan
+set first_stages {}
+set scanned_first {}
+foreach inst [$block getInsts] {
+  if {![string match {*_sync.capture_q*} [$inst getName]]} continue
+  lappend first_stages [$inst getName]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend scanned_first [$inst getName]
+  }
+}
+check [expr {[llength $first_stages] == 4 && ![llength $scanned_first]}] \
+  "[llength $first_stages] synchronizer first stages (4), scanned: [lrange $scanned_first 0 9]"
 if {[llength $lengths]} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   check [expr {[llength $lengths] == 8 && $spread <= 1}] "8 chains balanced within one flop: $lengths"
