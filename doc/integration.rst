@@ -9,10 +9,9 @@ array with its pins on the four edges that face the units it talks to. It is
 memories inside. The ports, formats and registers are specified in the
 document "Putty-RBT interface".
 
-Release 1.0 (commit a20a632) is signed off: its release run ends SIGNOFF
-PASS. Sections 1 to 9 still give the figures of the build of commit 646eb30
-unless a row says otherwise; the release figures are in the README and in
-runs/closure.rst, section 10, and section 10 below lists what changed.
+The figures in sections 1 to 9 are those of the build of a20a632 (release
+1.0), from its stages, its release sign-off run, the block's own checks and
+its hand-off views. Section 10 gives the status of the release.
 
 =============
 1. Clocks
@@ -25,25 +24,50 @@ the AHB-Lite port and the fabric side of the register bridge.
 
 The specification limits the core clock insertion delay to 350 ps and its
 skew to 80 ps. The command processor, the dispatcher and the L2 build their
-clock trees to this insertion, so that their port timing holds. The core
-clock insertion measured at the register and SRAM clock pins is listed
-below, by ``scripts/checks/clock_tree`` with each corner's sign-off SPEF.
+clock trees to this insertion, so that their port timing holds. The block's
+own ``clock_tree`` check takes the late arrival of the core clock at all
+9,462 register and SRAM clock pins, with each corner's sign-off SPEF. It
+judges the latest arrival against 350 ps and the skew, from earliest to
+latest, against 80 ps. Its figures are listed below.
 
 ======  =========  ==========  =========  ==========  ===================
 Corner  Earliest   Mean (ps)   Latest     Skew (ps)   SRAM clock pins
         (ps)                   (ps)                   (ps)
 ======  =========  ==========  =========  ==========  ===================
-SS      287.2      316.3       390.3      103.1       310 to 376
-TT      213.3      240.5       306.9      93.6        234 to 288
-FF      171.4      197.6       259.0      87.6        190 to 238
+SS      269.5      299.5       369.5      100.0       285 to 330
+TT      201.2      226.6       289.6      88.4        213 to 252
+FF      161.6      185.3       244.1      82.5        172 to 208
 ======  =========  ==========  =========  ==========  ===================
 
-The mean insertion meets the limit at every corner, and the skew misses it
-at every corner. The latest pin is ``u_bridge.access_rdata[11]``, the
-earliest ``u_lookup.slot_surface_q[3][92]``. The neighbours should build to
-the mean arrival at the block's port registers, which sign-off measures as
-294.6 ps at SS, 224.2 ps at TT and 184.4 ps at FF on ``core_clk``, with every
-one of the 572 port registers within 50 ps of that mean.
+The check misses in this build. The latest arrival is over 350 ps at SS, and
+the skew is over 80 ps at every corner. The mean arrival is within 350 ps at
+every corner. The pins that set the latest and earliest arrivals are listed
+below.
+
+======  ================================  ===============================================
+Corner  Latest pin                        Earliest pin
+======  ================================  ===============================================
+SS      ``u_scoreboard.target_q[189]``    ``u_scrub.scrub_row[26]``
+TT      ``u_scoreboard.target_q[189]``    ``u_lookup.g_bank[2].u_bank.d_access_q[8]``
+FF      ``u_scoreboard.target_q[189]``    ``u_lookup.g_bank[2].u_bank.d_access_q[8]``
+======  ================================  ===============================================
+
+The neighbours should build to the mean arrival at the block's port
+registers. Sign-off measures it as listed below, together with the port
+register farthest from it. Its limit on that distance is 58.8 ps on
+``core_clk`` and 100 ps on ``fabric_clk``, and no port register exceeds it.
+
+==========  ======  ==============  ============  ===================
+Clock       Corner  Port registers  Mean arrival  Farthest from the
+                                    (ps)          mean (ps)
+==========  ======  ==============  ============  ===================
+core_clk    SS      572             278.6         32.2
+core_clk    TT      572             211.1         28.0
+core_clk    FF      572             172.9         25.7
+fabric_clk  SS      63              271.9         19.7
+fabric_clk  TT      63              199.0         15.7
+fabric_clk  FF      63              156.5         13.5
+==========  ======  ==============  ============  ===================
 
 =================
 2. Port budgets
@@ -51,8 +75,8 @@ one of the 572 port registers within 50 ps of that mean.
 
 The port timing assumes the external delays below. Each applies to the
 inputs and to the outputs of its interface, and is counted from the mean
-clock arrival at the block's registers (section 1). The hold side of every
-budget is 0 ps. Sign-off's ``sdc`` check holds the constraints to these
+clock arrival at the block's registers (section 1). The hold side of
+every budget is 0 ps. Sign-off's ``sdc`` check holds the constraints to these
 figures.
 
 ======================================  =====  ==========  ========
@@ -71,28 +95,41 @@ Every driver is taken as ``BUFx2_ASAP7_75t_L`` and every load as 10 fF.
 Every data input lands in a register and every output leaves from a
 register, behind a port buffer. ``disp_ready`` and ``l2_req_ready`` drive
 load enables directly and are the only inputs with logic ahead of their
-register. At SS the least output slack is +22.1 ps (``disp_valid``, from the
-core reset synchronizer) and the least setup slack inside is +6.1 ps.
+register. The least slacks that sign-off measures in the functional mode are
+listed below.
+
+============  ======  ==========  ==============================================
+Check         Corner  Slack (ps)  Path
+============  ======  ==========  ==============================================
+output setup  SS      +28.4       ``u_core_reset.stage_q[1]`` to
+                                  ``d2d_ack0_ready``
+setup         SS      +12.2       ``u_regs.dbg_rec_entry[0]`` to
+                                  ``u_regs.entry_q[17]``
+hold          FF      +7.0        ``u_lookup.g_bank[0].u_bank.sram_addr_q[2]``
+                                  to its SRAM's ``addr_in[2]``
+output hold   FF      +63.4       ``u_ahb.early_q`` to ``ahb_hreadyout``
+============  ======  ==========  ==============================================
 
 =================
 3. Pins
 =================
 
-The pins sit on the edges below, on M4 on the east and west edges and on M5
-on the north and south edges. The order and the position of every pin are
-given in the document "Putty-RBT pin order".
+The 576 signal pins sit on the edges below. The order and the position of
+every pin are given in the document "Putty-RBT pin order".
 
-=======  ==============================================================
-Edge     Ports
-=======  ==============================================================
-west     ``cmd_*`` above the record memories, ``disp_*`` below them
-south    ``be_*`` in the west 45% of the edge, ``l2_*`` east of them
-east     ``d2d_*``
-north    ``ahb_*`` in the west half; ``core_clk``, ``fabric_clk``,
-         ``core_rst_n`` and ``fabric_rst_n`` at the middle;
-         ``die_id``, ``test_mode``, ``scan_en``, ``scan_in`` and
-         ``scan_out`` in the east half
-=======  ==============================================================
+=======  =====  ====  =========================================================
+Edge     Layer  Pins  Ports
+=======  =====  ====  =========================================================
+west     M4     164   ``cmd_*`` above the record memories, ``disp_*`` below
+                      them
+south    M5     134   ``be_*`` in the west 45% of the edge, ``l2_*`` east of
+                      them
+east     M4     168   ``d2d_*``
+north    M5     110   ``ahb_*`` in the west half, ``core_clk``,
+                      ``fabric_clk``, ``core_rst_n`` and ``fabric_rst_n`` at
+                      the middle, and ``die_id``, ``test_mode``, ``scan_en``,
+                      ``scan_in`` and ``scan_out`` in the east half
+=======  =====  ====  =========================================================
 
 =====================
 4. Resets and straps
@@ -168,24 +205,54 @@ shift      ``test_mode`` high, which holds both internal resets released,
            and ``fabric_clk``
 ========== =====================================================================
 
-The chains, as stitched after global placement (``build/stages/scan_chains.txt``
-of the build), are listed below. Each SDFH flop inverts the bit it shifts.
+The chains are restitched once the clock tree is built. The flops are taken
+by local clock driver, with the drivers in a serpentine over bands of 20 um
+from south to north, so that consecutive flops share a driver wherever the
+balance allows. In this build 8,313 of the 9,516 hops from one flop to the
+next share a local clock driver. The chains, as ``build/stages/scan_chains.txt``
+of the build lists them, are given below. Each SDFH flop inverts the bit it
+shifts, and the lockup latch does not.
 
 =======  ===========  ==========================================================
 Chain    Flops        Content
 =======  ===========  ==========================================================
-0 to 4   1,191 each   core domain, in placement order
-5, 6     1,190 each   core domain, in placement order
-7        1,190        core domain, then the lockup latch ``scan_lockup`` and
-                      the 79 fabric-domain flops at the tail
+0 to 4   1,191 each   core domain, by local clock driver
+5, 6     1,190 each   core domain, by local clock driver
+7        1,190        1,111 core-domain flops by local clock driver, then the
+                      lockup latch ``scan_lockup`` and the 79 fabric-domain
+                      flops, ending on ``u_ahb.state_q[0]``
 =======  ===========  ==========================================================
 
 The lockup latch is transparent while the core clock is low and absorbs the
-skew between the two trees in shift mode. ``scripts/checks/scan_shift``
-shifted 20,595 bits through all 9,525 flops of the final netlist with no
-mismatch. The reset synchronizers, the first stages of the clock-domain
-crossings and the AHB early-capture flop stay outside the chains, as the
-specification lists them in section 7.3.
+skew between the two trees in shift mode. The last chain ends on the AHB
+state register, so that the flop that ``scan_out[7]`` leaves from does not
+depend on placement. The block's own ``scan_shift`` check shifted 20,595 bits
+through all 9,525 flops of the final netlist with no mismatch.
+
+The scan stage leaves the flops below out of the chains.
+
+==============================================  ==================================
+Flop                                            Reason given by the scan stage
+==============================================  ==================================
+``u_core_reset.stage_q[0]``, ``stage_q[1]``     asynchronous clear, no scan twin
+``u_fabric_reset.stage_q[0]``, ``stage_q[1]``   asynchronous clear, no scan twin
+``u_ahb.early_q``                               asynchronous clear, no scan twin
+``u_bridge.u_request_sync.stage_q[0]``          taken as a synchronizer's first
+                                                stage
+``u_bridge.u_acknowledge_sync.stage_q[0]``      taken as a synchronizer's first
+                                                stage
+``u_epoch.stage_q[0]``                          taken as a synchronizer's first
+                                                stage
+==============================================  ==================================
+
+This is not the list of the specification, section 7.3. The flops that
+sample the other domain are the ``capture_q`` flops of the four bridge
+synchronizers (``u_request_sync``, ``u_acknowledge_sync``,
+``u_core_reset_sync`` and ``u_fabric_reset_sync``), and in this build all
+four are scan flops in the chains. The ``stage_q[0]`` flops left out in
+their place are the second stages of the request and acknowledge
+synchronizers, and ``u_epoch.stage_q[0]`` is a stage of the message build,
+not a crossing.
 
 =============
 6. Power
@@ -199,42 +266,55 @@ power grid assumes VDD and VSS bumps that alternate in a checkerboard on a
 50 um grid centred on the block, six of each, so adjacent bumps are 50 um
 apart. Each bump must provide a landing pad of 16 um that contacts every M9
 strap crossing it over the whole overlap. This is a package assumption. The
-block's IR analysis models each bump as such a pad, and a single connection
-point per bump would exceed the block's drop limit. The pad centres are
-listed in the document "Putty-RBT virus IR report", section 1.2.
+block's IR analysis models each bump as such a pad, with 280 feed points
+per rail. The specification, section 11.1, notes that a single feed point
+per bump would exceed the block's drop limit. The pad centres are listed in
+the document "Putty-RBT virus IR report", section 1.2.
 
 6.2 Power
 ---------
 
-The power of the two bench runs that matter for the supply is listed below.
-The macros' power is Liberty's figure from an abstract model, to which
-sign-off adds the specification's budget of 3.0 mW for each
-``fakeram_256x64`` and 0.8 mW for each ``fakeram7_64x28``.
+The power of the two bench runs that matter for the supply is listed below
+by group, in mW at SS. Registers are the sequential group and logic the
+combinational group of the power report.
 
-==========  ============  =============  =========  ===========================
-Run         Cells (mW)    Macros (mW)    Total      Source
-                                         (mW)
-==========  ============  =============  =========  ===========================
-virus       21.16         56.36          77.52      sign-off ``power``, SS,
-                                                    extracted wires
-workload    13.53         29.07,         not        ``scripts/checks/power_ratio``,
-                          budget aside   measured   SS, placement estimate
-==========  ============  =============  =========  ===========================
+==========  ===============  =====  =========  =====  =====  ======  ======
+Run         Source           Clock  Registers  Logic  Cells  Macros  Total
+==========  ===============  =====  =========  =====  =====  ======  ======
+virus       sign-off         6.12   6.27       8.75   21.15  56.36   77.51
+            ``power``
+virus       ``power_ratio``  6.03   6.20       8.18   20.41  29.03   49.44
+workload    ``power_ratio``  5.80   4.60       3.20   13.60  29.07   42.67
+==========  ===============  =====  =========  =====  =====  ======  ======
 
-The die's supply should be sized for the virus figure. The workload figure
-counts the standard cells with wires estimated from placement and is not a
-sign-off figure.
+Sign-off's figure uses extracted wires. Its macro power is Liberty's figure
+from an abstract model, to which sign-off adds the specification's budget of
+3.0 mW for each ``fakeram_256x64`` and 0.8 mW for each ``fakeram7_64x28``.
+The block's own ``power_ratio`` check estimates wires from placement, counts
+the macros at Liberty's figure alone and compares the standard cells over
+2,999 cycles of each testbench window. The virus draws 1.501 times the
+workload's standard-cell power, against the specification's 1.20. The die's
+supply should be sized for the sign-off figure.
 
 6.3 IR drop
 -----------
 
 The block's own static drop, from the bump pads to the cells, is limited to
 3% at 1.25 times the virus power, which is 2.4% (15.1 mV) at the virus power.
-Sign-off measures 13.7 mV (2.18%) on VDD and 8.6 mV (1.37%) on VSS. The
-package, the bumps and the die above the block add their own drop to these,
-so the die's budget for everything above the bump pads is the die's total
-allowance less the block's 2.4%. The drop maps and worst points are in the
-document "Putty-RBT virus IR report".
+The drop that sign-off measures at the virus power is listed below.
+
+=====  =========  ========  ===================================================
+Rail   Drop (mV)  Drop (%)  Worst point
+=====  =========  ========  ===================================================
+VDD    13.2       2.09      ``clkload9`` at (68.85, 114.75)
+VSS    8.58       1.36      ``u_cmd_in.g_record[3].u_record.u_macro`` at
+                            (8.395, 81.504)
+=====  =========  ========  ===================================================
+
+The package, the bumps and the die above the block add their own drop to
+these, so the die's budget for everything above the bump pads is the die's
+total allowance less the block's 2.4%. The drop maps are in the document
+"Putty-RBT virus IR report".
 
 ======================
 7. Routing layers
@@ -248,22 +328,24 @@ check.
 =====  ============
 Layer  Wire (mm)
 =====  ============
-M2     99.7
-M3     211.0
-M4     135.2
-M5     131.7
-M6     69.2
-M7     55.1
+M2     102.7
+M3     210.7
+M4     136.9
+M5     130.2
+M6     70.4
+M7     56.3
 =====  ============
 
-No layer up to M9 is left free above the block. The mesh covers 80% of M8
-and M9, and die-level signals must be routed around the block.
+No layer up to M9 is left free above the block. The mesh straps cover 76% of
+the block's area on M8 and 75% on M9, and die-level signals must be routed
+around the block.
 
 ===========================
 8. Estimates and kit limits
 ===========================
 
-The following rest on estimates or on what the kit does not provide.
+The following rest on estimates, on what the kit does not provide, or on
+known limits of the views.
 
 * The SRAM macros have a typical-corner view only. Their timing carries
   twice the derate of the standard cells (10% against 5%), and every timing
@@ -271,24 +353,39 @@ The following rest on estimates or on what the kit does not provide.
   estimate.
 * The SRAM power comes from the kit's abstract model plus the
   specification's budget, so the power and IR figures are estimates.
-* The kit's technology LEF states no antenna rules, so the antenna check has
-  nothing to judge and no antenna repair was made.
+* The kit's technology LEF states no antenna rules. Sign-off's antenna check
+  has nothing to judge, and the checks after global and detailed routing
+  found no antenna net, so no antenna repair ran.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins, and the macros are black boxes with their LEF pins.
+  cells' pins without extracting devices, and the macros are black boxes
+  with their LEF pins. Its DRC deck ran on 54 of the die's 266 windows.
+* The LEF abstract carries obstructions on M1 to M9, not on M1 to M7 as
+  first planned, because the power mesh fills M8 and M9. No die-level wire
+  can cross the block.
+* The Liberty models carry no OCV. Their setup and hold margins are those of
+  the block without derates, so with OCV they are optimistic at the inputs
+  by up to 43.8 ps of setup and 23.4 ps of hold at SS.
+* The Liberty models give each output one clock-to-output arc, from the
+  latest path. The earliest clock to output at the top is therefore too
+  late, by up to 342.3 ps at SS, 279.5 ps at TT and 244.5 ps at FF in the
+  model comparison of the run record "Hand-off views", section 4. Hold into
+  the units behind the block's outputs must be timed flat, with the netlist
+  and SPEF views.
 
 ====================
 9. Hand-off views
 ====================
 
 The views are built by ``make views`` from the final database into
-``build/views/``, from a clean checkout with the installed tools. None of
-them is committed.
+``build/views/``, from a clean checkout with the installed tools, and
+``make signoff`` builds them before it runs sign-off. None of them is
+committed. Their checks are described in the run record "Hand-off views".
 
 ===============  ==========================================================
 View             Content
 ===============  ==========================================================
 GDS              layout of the routed block, with fill
-LEF              abstract with pins, obstructions on M1 to M7 and the VDD
+LEF              abstract with pins, obstructions on M1 to M9 and the VDD
                  and VSS pins on the M9 straps under the bump pads
 Liberty          timing model of the block at SS, TT and FF
 netlist          routed gate-level netlist, with and without the physical
@@ -312,4 +409,3 @@ pin exceeds the slew limit, and IR drop is 2.09% on VDD and 1.36% on VSS at
 earliest, mean and latest 270, 300 and 370 ps at SS (spread 100 ps), 201,
 227 and 290 ps at TT (88 ps), and 162, 185 and 244 ps at FF (82 ps),
 against 350 ps and 80 ps. The neighbours should build to the mean.
-The figures of sections 1 to 9 have not been renewed from this build.

@@ -2,36 +2,43 @@
 Hand-off views
 ==============================
 
-.. Figures from ``make view_files`` (flow/views.mk) at make -j2 with
-   VIEWS_THREADS=2, on the final database of the build of 646eb30, read in
-   place through VIEWS_INPUT with the outputs in a build folder of their
-   own, and from ``make views_check_cases`` on the same views.
+.. Figures of the build of a20a632 (release 1.0). ``make signoff`` ran the
+   flow's ``views`` target (flow/views.mk) in that build, which built and
+   checked every view. scripts/doc_figures.py printed the figures from the build
+   folder, and the model tables of section 4 are the model_check.rst that
+   flow/scripts/views_model_check.py wrote there. The headers of the LEF, SDC
+   and pin order name commit 746fa65, the clean checkout when they were
+   written. a20a632 adds to it only documents, the layout picture and
+   signoff/pending.
 
 Chip integration takes the block as a hard macro. ``make views`` runs the
 flow to its final stage and then builds every view from the final database
-into build/views/, each with its own check. The views of the build of
-646eb30 were built and checked, and the comparison of the timing models
-with the block's flat timing found two kinds of miss, given in section 4.
+into build/views/, each with its own check, and ``make signoff`` runs it
+before sign-off. The views of the build of a20a632 (release 1.0) were built
+and checked there, and the comparison of the timing models with the block's
+flat timing found two kinds of miss, given in section 4.
 
 1. Views
 --------
 
 The table below lists the views with their checks. Every check passed on
-these views and rejected the bad input of section 5.
+these views. Each rule of flow/views.mk puts its view in place, or marks its
+check done, only when the check passes, and the model comparison holds no
+miss beyond the two kinds of section 4.
 
 ==================  ====================  ====================================  ==========================================
 View                File                  Content                               Check
 ==================  ====================  ====================================  ==========================================
 GDS                 rbt.gds               final.gds of the final stage, with    one top cell rbt, outline equal to the
-                                          fill, decap and tap cells             DIEAREA, 137,397 instances as in the DEF
+                                          fill, decap and tap cells             DIEAREA, 132,008 instances as in the DEF
 LEF                 rbt.lef               outline, 576 signal pins, VDD and     every pin against the database's port,
                                           VSS on M9, obstructions on M1 to M9   supply shapes on M9 straps, feeds covered
 Liberty             rbt_SS.lib,           write_timing_model of the functional  setup, hold and clock to output of 27 ports
                     rbt_FF.lib,           mode, one corner a session            against flat timing (section 4)
                     rbt_TT.lib
-netlist             rbt.v                 final netlist without fill, decap     62,902 instances, as in the database
+netlist             rbt.v                 final netlist without fill, decap     57,508 instances, as in the database
                                           and tap cells
-netlist             rbt_physical.v        every instance, with VDD and VSS      137,397 instances, as in the database
+netlist             rbt_physical.v        every instance, with VDD and VSS      132,008 instances, as in the database
                                           ports
 SPEF                rbt_SS.spef,          the final stage's extraction          design name
                     rbt_FF.spef,
@@ -47,8 +54,9 @@ RC) and TT parasitics are one extraction: OpenRCX with the platform's
 rcx_patterns.rules and its via resistances, written by the final stage as
 final.spef. For this build it equals the SS, TT and FF files of the
 sign-off run apart from the date line. The views read no sign-off folder.
-The committed pin order, doc/pins.rst, is the same table, written by
-scripts/pins_table.py from this database.
+The GDS is the final stage's final.gds byte for byte, and rbt.v its
+final.v. The committed document "Putty-RBT pin order" is the same table as
+pins.rst, written by scripts/pins_table.py from this database.
 
 2. Abstract
 -----------
@@ -57,8 +65,8 @@ OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` gives the block's
 size and signal pins correctly, but VDD and VSS come out as every shape of
 the grid from the M1 rails to M9 with their vias, and the obstructions
 include the threshold implant layers. flow/scripts/views_lef.py rewrites
-the supply pins from the power stage's feed points (VDD.feeds, VSS.feeds):
-each run of feed squares along one M9 strap under a bump pad becomes one
+the supply pins from the power stage's feed points (VDD.feeds, VSS.feeds).
+Each run of feed squares along one M9 strap under a bump pad becomes one
 pin rectangle. The table below compares the two.
 
 ==========================  ================================  ===================================
@@ -93,28 +101,31 @@ budget from a register's clock pin near the tree's mean arrival
 (``-reference_pin``).
 flow/scripts/views_sdc.tcl reads each mode on the routed block at SS and
 at FF and writes it back with ``write_sdc``, and views_sdc.py replaces
-every reference pin with its arrival: the late arrival at SS in a -max
-delay and the early arrival at FF in a -min delay. An input's delay grows
-by the arrival and an output's shrinks by it.
+every reference pin with its arrival. The late arrival at SS goes into a
+-max delay and the early arrival at FF into a -min delay. An input's delay
+grows by the arrival and an output's shrinks by it. The arrivals of this
+build are listed below.
 
-The first read-back showed one port that this did not reproduce:
+==========  ==========  ==========  ==================================================
+Clock       SS late     FF early    Reference pin
+            (ps)        (ps)
+==========  ==========  ==========  ==================================================
+core_clk    299.72                  ``u_lookup.g_bank[4].u_bank.u_data_q[50]``
+core_clk                160.80      ``u_scoreboard.issued_q[31]``
+fabric_clk  292.89      147.26      ``u_ahb.ahb_hrdata[10]``
+==========  ==========  ==========  ==================================================
 
-.. code-block:: text
-
-   Error: views_sdc_check.tcl, 76 rbt_func.sdc at SS: 515 ports agree, 1 differ:
-   scan_out[7]: 755.117 ps against 438.787 ps
-
-The difference is the 316.33 ps arrival of the core clock's reference pin.
-The path starts at the fabric-domain tail of chain 7, so it lies under the
-crossing's ``set_max_delay -ignore_clock_latency``, and OpenSTA drops a
-reference pin's arrival there together with the clock latency. The
-standalone SDC therefore repeats each crossing bound to the outputs of its
-capture clock with the arrival taken out (859.67 ps from ``fabric_clk`` to
-the core outputs, 1013.36 ps from ``core_clk`` to the AHB outputs). A
-first check also compared slack at the inputs, which OpenSTA reports
-differently for an input whose paths all end unconstrained (``INF`` with a
-reference pin, minus the input's arrival without), so inputs are now
-compared by their arrival and outputs by their slack.
+The clock-domain crossings are bounded by ``set_max_delay
+-ignore_clock_latency`` of one core period (1,176 ps). Under that bound
+OpenSTA drops a reference pin's arrival together with the clock latency, so
+an output that a crossing path reaches, such as ``scan_out[7]`` from the
+fabric-domain tail of chain 7, would lose the arrival that its number now
+holds. The standalone SDC therefore repeats each crossing bound to the
+outputs of its capture clock with the arrival taken out, 876.28 ps from
+``fabric_clk`` to the 177 core-clock outputs and 883.11 ps from ``core_clk``
+to the 34 AHB outputs. Inputs are compared by their arrival and outputs by
+their slack, because OpenSTA reports the slack of an input whose paths all
+end unconstrained differently with a reference pin and without.
 
 The table below gives the read-back in a fresh session, which also reads
 each file without a warning.
@@ -125,11 +136,11 @@ Mode   Corner  Side compared         Ports equal        Untimed in both sessions
 func   SS      setup (-max)          515, within        59
                                      0.0001 ps
 func   FF      hold (-min)           514, within        60
+                                     0.0000 ps
+shift  SS      setup (-max)          377, within        197
                                      0.0001 ps
-shift  SS      setup (-max)          376, within        198
-                                     0.0001 ps
-shift  FF      hold (-min)           376, within        198
-                                     0.0001 ps
+shift  FF      hold (-min)           377, within        197
+                                     0.0000 ps
 =====  ======  ====================  =================  ==========================
 
 4. Timing models
@@ -138,204 +149,22 @@ shift  FF      hold (-min)           376, within        198
 Each model is written by ``write_timing_model`` in a session with one
 corner's libraries, the final database, final.spef and the functional SDC
 above without its ``set_driving_cell`` lines. The same session then times
-27 ports of the block flat: input and output delays of 0 from the clock
-edge at the port, 10 fF on each output, no uncertainty, once with the
-block's OCV derates and once without. A second session reads the
-technology LEF, rbt.lef and the model under a top that connects every pin
-to a port, with the same constraints and propagated clocks, and times the
-same ports. Setup and hold are the margins that an input needs before and
-after the clock edge at the block's pin, and latest and earliest out are
-the clock-to-output times.
+27 ports of the block flat, 15 inputs and 12 outputs. Input and output
+delays are 0 from the clock edge at the port, each output has 10 fF, and
+there is no uncertainty, once with the block's OCV derates and once without.
+A second session reads the technology LEF, rbt.lef and the model under a top
+that connects every pin to a port, with the same constraints and propagated
+clocks, and times the same ports. Setup and hold are the margins that an
+input needs before and after the clock edge at the block's pin, and latest
+and earliest out are the clock-to-output times.
 
 The model's clock pins carry its tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` (``core_clk`` at SS 254.6 and 363.7 ps, at FF 153.8
-and 242.7 ps). With ideal clocks at the top, OpenSTA moves the capture edge
-earlier by the tree path, as the first model check showed, so the check
-runs with propagated clocks:
-
-.. code-block:: text
-
-        1176.00 ^ u_block/core_clk (rbt)
-   -254.60  921.40   macro clock tree delay
-     61.61  983.01   library setup time
+``max_clock_tree_path`` (``core_clk`` at SS 237.9 and 344.0 ps, at FF 144.9
+and 228.6 ps). With ideal clocks at the top, OpenSTA moves the capture edge
+earlier by the tree path, so the check runs with propagated clocks.
 
 The table below gives the largest difference, model less flat, for each
 figure at each corner.
-
-======  ============  =======================  =============
-Corner  Figure        Largest difference (ps)  With OCV (ps)
-======  ============  =======================  =============
-SS      setup         0.0                      41.3
-SS      hold          0.0                      25.6
-SS      latest out    2.0                      2.1
-SS      earliest out  364.3                    346.1
-FF      setup         0.0                      24.6
-FF      hold          0.0                      19.1
-FF      latest out    1.1                      1.2
-FF      earliest out  260.8                    247.7
-TT      setup         0.0                      30.6
-TT      hold          0.0                      20.2
-TT      latest out    1.4                      1.5
-TT      earliest out  299.9                    284.9
-======  ============  =======================  =============
-
-The table below gives each port's figures in ps without OCV, from
-views_model_check.py. The result is the worst of the three corners.
-
-================  =====  ============  =======  ========  =======  ========  =======  ========  =====================
-Port              Edge   Figure        SS flat  SS model  FF flat  FF model  TT flat  TT model  Result
-================  =====  ============  =======  ========  =======  ========  =======  ========  =====================
-cmd_valid         west   setup         283.8    283.8     147.5    147.5     194.5    194.5     miss, no OCV
-cmd_valid         west   hold          128.6    128.6     91.4     91.4      105.1    105.1     miss, no OCV
-cmd_data[0]       west   setup         -61.6    -61.6     -36.7    -36.7     -45.0    -45.0     miss, no OCV
-cmd_data[0]       west   hold          154.4    154.4     109.3    109.3     125.6    125.6     miss, no OCV
-cmd_data[127]     west   setup         -106.8   -106.8    -85.6    -85.6     -94.4    -94.4     miss, no OCV
-cmd_data[127]     west   hold          161.1    161.1     117.0    117.0     133.4    133.4     miss, no OCV
-disp_ready        west   setup         211.4    211.4     168.8    168.8     185.2    185.2     miss, no OCV
-disp_ready        west   hold          137.4    137.4     82.2     82.2      101.9    101.9     miss, no OCV
-be_wn_valid       south  setup         196.9    196.9     84.4     84.4      124.9    124.9     miss, no OCV
-be_wn_valid       south  hold          127.4    127.4     85.1     85.1      96.5     96.5      miss, no OCV
-be_wn_data[13]    south  setup         -75.1    -75.1     -50.6    -50.6     -61.5    -61.5     miss, no OCV
-be_wn_data[13]    south  hold          151.1    151.1     91.4     91.4      111.2    111.2     miss, no OCV
-l2_req_ready      south  setup         61.1     61.1      8.4      8.4       25.6     25.6      miss, no OCV
-l2_req_ready      south  hold          172.2    172.2     117.0    117.0     134.8    134.8     miss, no OCV
-l2_ack_valid      south  setup         86.9     86.9      14.1     14.1      41.3     41.3      miss, no OCV
-l2_ack_valid      south  hold          133.6    133.6     112.2    112.2     114.0    114.0     miss, no OCV
-l2_ack_data[0]    south  setup         -105.8   -105.8    -79.2    -79.2     -89.2    -89.2     miss, no OCV
-l2_ack_data[0]    south  hold          174.0    174.0     119.3    119.3     138.9    138.9     miss, no OCV
-d2d_req_credit    east   setup         -89.2    -89.2     -61.2    -61.2     -72.2    -72.2     miss, no OCV
-d2d_req_credit    east   hold          125.7    125.7     90.6     90.6      100.9    100.9     miss, no OCV
-d2d_ack0_valid    east   setup         135.8    135.8     39.4     39.4      74.2     74.2      miss, no OCV
-d2d_ack0_valid    east   hold          103.7    103.7     85.4     85.4      87.1     87.1      miss, no OCV
-d2d_ack2_data[0]  east   setup         -21.8    -21.8     -17.2    -17.2     -20.2    -20.2     miss, no OCV
-d2d_ack2_data[0]  east   hold          120.4    120.4     75.5     75.5      91.8     91.8      miss, no OCV
-ahb_hsel          north  setup         280.9    280.9     136.5    136.5     179.0    179.0     miss, no OCV
-ahb_hsel          north  hold          52.1     52.1      41.1     41.1      44.6     44.6      miss, no OCV
-ahb_haddr[11]     north  setup         469.0    469.0     232.3    232.3     310.4    310.4     miss, no OCV
-ahb_haddr[11]     north  hold          35.5     35.5      38.0     38.0      35.3     35.3      miss, no OCV
-ahb_hwdata[0]     north  setup         -12.8    -12.8     -19.4    -19.4     -16.9    -16.9     miss, no OCV
-ahb_hwdata[0]     north  hold          68.2     68.2      44.2     44.2      50.7     50.7      miss, no OCV
-cmd_ready         west   latest out    641.1    643.0     382.6    383.7     476.5    477.9     agrees
-cmd_ready         west   earliest out  466.5    625.0     286.8    375.1     352.6    467.2     miss, latest arc only
-disp_valid        west   latest out    910.2    910.7     606.9    607.2     715.5    715.9     agrees
-disp_valid        west   earliest out  541.0    905.3     344.0    604.8     415.3    715.3     miss, latest arc only
-disp_data[0]      west   latest out    539.4    540.0     325.2    325.6     403.9    404.4     agrees
-disp_data[0]      west   earliest out  515.6    538.7     308.5    320.5     384.0    399.9     miss, latest arc only
-be_wn_ready       south  latest out    644.8    646.5     386.0    387.0     479.9    481.2     agrees
-be_wn_ready       south  earliest out  484.2    628.6     292.1    378.6     362.5    470.8     miss, latest arc only
-l2_req_valid      south  latest out    662.0    663.4     415.6    416.3     504.9    505.8     agrees
-l2_req_valid      south  earliest out  461.4    656.0     273.6    409.0     342.1    498.0     miss, latest arc only
-l2_req_data[16]   south  latest out    465.9    467.9     261.1    262.0     334.8    336.1     agrees
-l2_req_data[16]   south  earliest out  435.6    454.3     251.6    261.0     320.0    333.0     miss, latest arc only
-l2_ack_ready      south  latest out    749.0    749.9     494.9    495.3     586.7    587.3     agrees
-l2_ack_ready      south  earliest out  678.6    738.0     390.0    482.3     496.8    573.0     miss, latest arc only
-d2d_req_valid     east   latest out    744.6    745.3     495.8    496.1     585.3    585.7     agrees
-d2d_req_valid     east   earliest out  536.9    727.5     313.4    489.3     393.8    575.0     miss, latest arc only
-d2d_req_data[0]   east   latest out    535.5    536.0     322.4    322.7     396.2    396.5     agrees
-d2d_req_data[0]   east   earliest out  504.6    523.9     305.0    315.4     380.3    394.0     miss, latest arc only
-d2d_ack1_ready    east   latest out    727.6    728.0     495.2    495.4     579.6    579.9     agrees
-d2d_ack1_ready    east   earliest out  659.3    716.6     393.7    487.2     491.4    569.5     miss, latest arc only
-ahb_hreadyout     north  latest out    495.2    495.5     272.5    272.8     354.4    354.6     agrees
-ahb_hreadyout     north  earliest out  380.7    491.1     213.0    268.2     274.8    349.6     miss, latest arc only
-ahb_hrdata[31]    north  latest out    405.4    405.8     219.2    219.4     285.9    286.2     agrees
-ahb_hrdata[31]    north  earliest out  376.5    390.5     211.5    218.2     273.9    283.1     miss, latest arc only
-================  =====  ============  =======  ========  =======  ========  =======  ========  =====================
-
-Without OCV, setup and hold agree exactly and the latest clock to output
-within 2.0 ps, which the check requires (3 ps). Two misses remain.
-
-**No OCV in the model.** ``write_timing_model`` sets the SDC's derates
-aside while it writes, so the model's margins are those of the block
-without OCV. Derated by the top as any cell, the model's clock-to-output
-still agrees within 2.1 ps, because the derate then covers the whole arc.
-The setup and hold margins of a check arc are not derated, so with OCV the
-model is optimistic at the inputs by up to 41.3 ps of setup and 25.6 ps of
-hold at SS, and 24.6 and 19.1 ps at FF.
-
-**Latest arc only.** The model gives each output one clock-to-output arc,
-from the latest arrival at that port, and OpenSTA's Liberty reader takes no
-separate early arc: a second ``rising_edge`` group with the early tables
-was tried on ``disp_valid`` and left its earliest figure unchanged. The
-handshake outputs are gated by the internal reset, so their latest path
-starts at the reset synchronizer while the earliest starts at the output
-register. The flat paths of ``disp_valid`` at FF without OCV:
-
-.. code-block:: text
-
-   Startpoint: u_release.valid_q$_SDFFCE_PN0P_            (min)
-      162.98  162.98   clock network delay (propagated)
-      85.61  343.87 ^ output10122/Y (BUFx3_ASAP7_75t_SL)
-              344.86   data arrival time
-   Startpoint: u_core_reset.stage_q[1]$_DFF_PN0_          (max)
-      174.73  174.73   clock network delay (propagated)
-      85.94  606.77 ^ output10122/Y (BUFx3_ASAP7_75t_SL)
-              607.75   data arrival time
-
-At a top that reads the model, hold at the block's outputs is therefore
-optimistic by up to 260.8 ps at FF (``disp_valid``), by 55 to 176 ps on
-the other handshake outputs and by 7 to 12 ps on the data outputs. Hold
-into the units behind these ports must be timed flat, with rbt.v and
-rbt_FF.spef, until the model carries an early arc.
-
-The input pins that drive nothing (104 bits, such as ``be_wn_data[31:14]``)
-have zero capacitance in the model.
-
-5. Checks on bad inputs
------------------------
-
-``make views_check_cases`` gives each check one fault. The table below
-gives the fault and the check's own line.
-
-===========  ==========================================  ========================================================
-Check        Fault                                       Line
-===========  ==========================================  ========================================================
-GDS          the kit's cell library in place of the      212 top cells (AOI31xp67_ASAP7_75t_L, ...), not rbt
-             block                                       alone
-LEF          the first VDD port on M8, ``cmd_valid``     rbt.lef: 30 faults
-             one track up
-netlists     the two netlists swapped                    rbt_physical.v holds 137397 instances, the database 62902
-SDC          ``cmd_valid``'s -max input delay 5 ps       cmd_valid: 791.330 ps against 786.330 ps
-             later
-Liberty      ``cmd_data[0]``'s setup 10 ps longer at SS  SS cmd_data[0] setup: model -51.6 ps, flat -61.6 ps
-pin order    limits without the entry for every port     no [[timing.port]] entry for every port
-===========  ==========================================  ========================================================
-
-6. Run times
-------------
-
-``make view_files`` from an empty folder took 4 min 59 s at make -j2 with 2
-threads a session. The eight SDC sessions and the three model sessions
-take about a minute each, most of it in reading final.spef. The abstract
-takes 11 s, the netlists 6 s, the GDS check 4 s, each model check about
-5 s and the pin order 2 s. ``make views_check_cases`` took 42 s.
-
-7. Not run or not checked
--------------------------
-
-- ``make views`` itself: the ``include`` of flow/views.mk and the
-  ``views`` target are not yet in the Makefiles, so the rules ran from a
-  makefile that includes flow/Makefile and flow/views.mk. The ``final``
-  dependency and the second make that ``views`` starts were not run.
-- The SDC read-back compares setup at SS and hold at FF only. Its -max
-  numbers are SS arrivals and its -min numbers FF arrivals, so setup at FF
-  or TT, or hold at SS or TT, with this file differs from the project's SDC
-  by the tree's change between corners.
-- The models cover the functional mode only, have no power or area, and
-  rest on the SRAMs' typical-only views, so their figures are estimates.
-  The comparison samples 27 ports.
-- The GDS is a copy of the final stage's stream, not checked here for DRC
-  or LVS. The abstract has no antenna data, since ASAP7 has no antenna
-  rules, and has not been read by a router at a top.
-- The netlists were not simulated here. rbt.v equals final.v byte for byte.
-
-8. Views of release 1.0
------------------------
-
-``make signoff`` built every view of the build of a20a632, and each check
-of flow/views.mk passed on them. Its model comparison
-(``build/views/work/model_check.rst``, made by
-flow/scripts/views_model_check.py) gave these largest differences of the
-models from flat timing, in ps:
 
 ======  ============  =======================  =============
 Corner  Figure        Largest difference (ps)  With OCV (ps)
@@ -354,6 +183,140 @@ TT      latest out    1.9                      2.0
 TT      earliest out  279.5                    265.5
 ======  ============  =======================  =============
 
-The misses are those of section 4: no OCV in the models and no earliest
-clock-to-output arc. Sections 1 to 7 describe the views of the build of
-646eb30 and were not rewritten for this build.
+The table below gives each port's figures in ps without OCV, from
+views_model_check.py. The result is the worst of the three corners.
+
+================  =====  ============  =======  ========  =======  ========  =======  ========  =====================
+Port              Edge   Figure        SS flat  SS model  FF flat  FF model  TT flat  TT model  Result
+================  =====  ============  =======  ========  =======  ========  =======  ========  =====================
+cmd_valid         west   setup         282.1    282.1     173.3    173.3     212.7    212.7     miss, no OCV
+cmd_valid         west   hold          134.8    134.8     86.6     86.6      103.5    103.5     miss, no OCV
+cmd_data[0]       west   setup         -58.4    -58.4     -45.7    -45.7     -51.2    -51.2     miss, no OCV
+cmd_data[0]       west   hold          105.1    105.1     72.5     72.5      81.7     81.7      miss, no OCV
+cmd_data[127]     west   setup         -114.9   -114.9    -82.4    -82.4     -95.4    -95.4     miss, no OCV
+cmd_data[127]     west   hold          174.4    174.4     115.6    115.6     136.6    136.6     miss, no OCV
+disp_ready        west   setup         198.1    198.1     141.7    141.7     162.8    162.8     miss, no OCV
+disp_ready        west   hold          93.5     93.5      43.6     43.6      61.1     61.1      miss, no OCV
+be_wn_valid       south  setup         219.3    219.3     104.1    104.1     145.2    145.2     miss, no OCV
+be_wn_valid       south  hold          114.6    114.6     73.4     73.4      84.4     84.4      miss, no OCV
+be_wn_data[13]    south  setup         -61.5    -61.5     -38.7    -38.7     -49.0    -49.0     miss, no OCV
+be_wn_data[13]    south  hold          136.8    136.8     81.2     81.2      99.8     99.8      miss, no OCV
+l2_req_ready      south  setup         79.4     79.4      23.9     23.9      42.7     42.7      miss, no OCV
+l2_req_ready      south  hold          169.8    169.8     117.9    117.9     135.0    135.0     miss, no OCV
+l2_ack_valid      south  setup         56.5     56.5      5.2      5.2       24.5     24.5      miss, no OCV
+l2_ack_valid      south  hold          148.8    148.8     103.9    103.9     120.6    120.6     miss, no OCV
+l2_ack_data[0]    south  setup         -79.4    -79.4     -61.3    -61.3     -68.2    -68.2     miss, no OCV
+l2_ack_data[0]    south  hold          146.6    146.6     100.6    100.6     116.9    116.9     miss, no OCV
+d2d_req_credit    east   setup         -71.4    -71.4     -43.5    -43.5     -54.7    -54.7     miss, no OCV
+d2d_req_credit    east   hold          108.3    108.3     77.7     77.7      88.7     88.7      miss, no OCV
+d2d_ack0_valid    east   setup         138.1    138.1     52.0     52.0      83.3     83.3      miss, no OCV
+d2d_ack0_valid    east   hold          79.3     79.3      55.7     55.7      64.6     64.6      miss, no OCV
+d2d_ack2_data[0]  east   setup         27.7     27.7      13.1     13.1      17.6     17.6      miss, no OCV
+d2d_ack2_data[0]  east   hold          71.8     71.8      47.0     47.0      54.1     54.1      miss, no OCV
+ahb_hsel          north  setup         165.8    165.8     78.5     78.5      104.6    104.6     miss, no OCV
+ahb_hsel          north  hold          167.1    167.1     97.5     97.5      122.6    122.6     miss, no OCV
+ahb_haddr[11]     north  setup         364.1    364.1     184.1    184.1     245.1    245.1     miss, no OCV
+ahb_haddr[11]     north  hold          142.3    142.3     87.1     87.1      105.4    105.4     miss, no OCV
+ahb_hwdata[0]     north  setup         -118.4   -118.4    -79.8    -79.8     -94.3    -94.3     miss, no OCV
+ahb_hwdata[0]     north  hold          169.5    169.5     104.7    104.7     127.8    127.8     miss, no OCV
+cmd_ready         west   latest out    618.6    621.2     364.3    365.7     456.7    458.5     agrees
+cmd_ready         west   earliest out  463.2    603.8     279.1    357.9     346.6    448.7     miss, latest arc only
+disp_valid        west   latest out    869.9    870.7     571.0    571.3     680.4    680.9     agrees
+disp_valid        west   earliest out  521.6    863.9     321.6    566.1     394.8    674.3     miss, latest arc only
+disp_data[0]      west   latest out    525.7    526.7     306.8    307.3     385.8    386.4     agrees
+disp_data[0]      west   earliest out  500.9    523.3     292.4    304.1     368.9    384.5     miss, latest arc only
+be_wn_ready       south  latest out    636.0    637.2     381.3    381.9     474.0    474.8     agrees
+be_wn_ready       south  earliest out  482.3    618.0     294.7    371.8     363.5    462.8     miss, latest arc only
+l2_req_valid      south  latest out    641.6    642.8     397.8    398.4     486.3    487.1     agrees
+l2_req_valid      south  earliest out  457.0    636.9     276.5    392.0     342.5    480.2     miss, latest arc only
+l2_req_data[16]   south  latest out    499.4    501.0     287.4    288.1     363.9    364.9     agrees
+l2_req_data[16]   south  earliest out  466.4    485.5     277.6    287.6     348.3    361.4     miss, latest arc only
+l2_ack_ready      south  latest out    744.4    745.6     481.4    482.0     576.1    576.9     agrees
+l2_ack_ready      south  earliest out  622.4    732.4     357.2    471.2     453.7    564.0     miss, latest arc only
+d2d_req_valid     east   latest out    720.1    720.6     468.4    468.7     558.9    559.2     agrees
+d2d_req_valid     east   earliest out  494.5    701.9     283.6    461.3     359.7    547.6     miss, latest arc only
+d2d_req_data[0]   east   latest out    507.1    507.6     301.4    301.6     372.6    372.9     agrees
+d2d_req_data[0]   east   earliest out  476.6    495.0     285.4    295.2     357.9    371.0     miss, latest arc only
+d2d_ack1_ready    east   latest out    710.4    710.8     475.8    476.0     560.3    560.6     agrees
+d2d_ack1_ready    east   earliest out  590.9    700.5     354.0    470.6     440.0    552.7     miss, latest arc only
+ahb_hreadyout     north  latest out    551.7    552.2     299.3    299.5     392.8    393.0     agrees
+ahb_hreadyout     north  earliest out  413.8    551.9     227.5    295.0     295.7    389.3     miss, latest arc only
+ahb_hrdata[31]    north  latest out    521.3    521.7     285.3    285.4     369.6    369.8     agrees
+ahb_hrdata[31]    north  earliest out  489.9    509.3     274.4    283.2     355.6    368.4     miss, latest arc only
+================  =====  ============  =======  ========  =======  ========  =======  ========  =====================
+
+Without OCV, setup and hold agree exactly and the latest clock to output
+within 2.6 ps, which the check requires (3 ps). Two misses remain.
+
+**No OCV in the model.** ``write_timing_model`` sets the SDC's derates
+aside while it writes, so the model's margins are those of the block
+without OCV. Derated by the top as any cell, the model's clock-to-output
+still agrees within 2.7 ps, because the derate then covers the whole arc.
+The setup and hold margins of a check arc are not derated, so with OCV the
+model is optimistic at the inputs by up to 43.8 ps of setup and 23.4 ps of
+hold at SS, and 24.1 and 15.0 ps at FF.
+
+**Latest arc only.** The model gives each output one clock-to-output arc,
+from the latest arrival at that port. The handshake outputs are gated by
+the internal reset, so their latest path starts at the reset synchronizer
+while the earliest starts at the output register. Sign-off's least output
+setup slack, from ``u_core_reset.stage_q[1]`` to ``d2d_ack0_ready``, is one
+such latest path. At a top that reads the model, hold at the block's
+outputs is therefore optimistic by up to 244.5 ps at FF (``disp_valid``),
+by 68 to 178 ps on the other handshake outputs of the table and by 9 to
+12 ps on its data outputs. Hold into the units behind these ports must be
+timed flat, with rbt.v and rbt_FF.spef, until the model carries an early
+arc.
+
+The 104 input bits that drive nothing (``ahb_htrans[0]``,
+``ahb_hwdata[31:11]``, ``be_wn_data[31:14]`` and bits 31 to 16 of the four
+acknowledgment data inputs) have zero capacitance in the model. Sign-off
+lists the same number of unread inputs.
+
+5. Checks on bad inputs
+-----------------------
+
+``make views_check_cases`` gives each check one fault, listed below. It is
+not part of ``make signoff`` and was not run on the views of the build of
+a20a632 (release 1.0), so no check's rejection of these faults is recorded
+for them.
+
+===========  ==============================================================
+Check        Fault
+===========  ==============================================================
+GDS          the kit's cell library in place of the block
+LEF          the first VDD shape on M8, ``cmd_valid`` one track up
+netlists     the two netlists swapped
+SDC          ``cmd_valid``'s -max input delay 5 ps later
+Liberty      ``cmd_data[0]``'s setup 10 ps longer at SS
+pin order    limits without the entry for every port
+===========  ==============================================================
+
+6. Run times
+------------
+
+``make signoff`` wrote the views and their checks within 9 min 31 s of the
+end of the final stage, with four threads a session. Neither the make job
+count nor the length of each session is recorded. By the times of their
+logs, the functional-mode SDC sessions and the three model sessions closed
+about a minute apart, and the shift-mode SDC sessions and the four SDC
+read-backs 34 to 41 s apart.
+
+7. Not run or not checked
+-------------------------
+
+- ``make views_check_cases`` on these views (section 5).
+- The SDC read-back compares setup at SS and hold at FF only. Its -max
+  numbers are SS arrivals and its -min numbers FF arrivals, so setup at FF
+  or TT, or hold at SS or TT, with this file differs from the project's SDC
+  by the tree's change between corners.
+- The models cover the functional mode only, have no power or area, and
+  rest on the SRAMs' typical-only views, so their figures are estimates.
+  The comparison samples 27 ports.
+- The views do not check the GDS for DRC or LVS. It is the final stage's
+  stream, on which sign-off ran its DRC deck over 54 of the die's 266
+  windows and traced metal and vias to the cells' pins, since ASAP7 has no
+  LVS deck. The abstract has no antenna data, since ASAP7 has no antenna
+  rules, and has not been read by a router at a top.
+- The views do not simulate the netlists. rbt.v is byte for byte the
+  netlist on which sign-off's gate-level simulation passed its 12 tests.
