@@ -606,7 +606,7 @@ largest accepted. The block is therefore about 13% below 50,000 instances,
 and no logic is added to reach that figure. The locked ceiling is 100,000
 cells.
 
-The measured counts of the build of commit 746fa65 are listed below. The
+The measured counts of the build of commit 29ab5cc are listed below. The
 ``logic_cells`` and ``synth_cells`` figures are those of sign-off's size
 check in that build's recorded run. The split of the final database is
 printed by ``scripts/cell_counts.tcl`` from ``build/stages/rbt_synth.v`` and
@@ -619,23 +619,23 @@ Count                                         Cells   Area (um2)
 synthesized logic cells (``logic_cells``)     43,669
 synthesized standard cells (``synth_cells``)  48,406
 synthesized flops                             9,533
-final logic from synthesis, with ties         48,503  7,281.7
-final clock tree                              2,197   417.9
-final hold buffers                            3,717   271.0
-final port buffers                            286     21.0
-final slew, load and setup buffers            2,792   605.5
+final logic from synthesis, with ties         48,505  7,282.0
+final clock tree                              2,223   428.3
+final hold buffers                            3,600   262.4
+final port buffers                            287     21.2
+final slew, load and setup buffers            2,849   614.4
 final scan lockup latch                       1       0.2
-final standard cells                          57,496  8,597.2
+final standard cells                          57,465  8,608.5
 taps and row-end taps                         3,883   113.2
-fill and decap                                70,617  7,161.5
+fill and decap                                70,683  7,150.2
 SRAM macros                                   12      5,969.0
 ============================================  ======  ==========
 
 The clock tree holds the tree buffers and dummy loads, the local drivers and
 clock gate copies, the delay, root and SRAM clock buffers. The hold buffers
-came to 3,717 against the 3,700 estimated (9,872 in the build of 646eb30,
+came to 3,600 against the 3,700 estimated (9,872 in the build of 646eb30,
 before the scan chains were restitched after the tree), and the final
-standard cells take 8,597 um2 against 7,200. Timing and other measured
+standard cells take 8,609 um2 against 7,200. Timing and other measured
 figures are recorded in runs/.
 
 ====================

@@ -435,3 +435,139 @@ pending). The ``make signoff`` sign-off run of the build failed only its
 ``record`` check, as it compared the new figures with runs/signoff.csv of
 the build of 646eb30; the record run renewed the file before the release
 run.
+
+11. Clean build of 29ab5cc
+--------------------------
+
+Run 28 is one ``make signoff`` in a fresh clone of 29ab5cc with an empty
+build folder, at 8 threads. Against the release build it changes three
+things in the tree and scan stages, so every stage from the scan swap on
+was built anew.
+
+Scan flops left out. The scan stage took as a synchronizer's first stage
+the ``stage_q`` flop whose input sees no other ``stage_q`` flop. In
+``rbt_sync`` that is the second stage, since the first is ``capture_q``,
+and in ``rbt_epoch`` it is a message-pipeline flop that crosses no clock.
+The build of a20a632 therefore scanned the four ``capture_q`` flops that
+sample the other domain, and left out ``u_bridge.u_request_sync.stage_q[0]``,
+``u_bridge.u_acknowledge_sync.stage_q[0]`` and ``u_epoch.stage_q[0]``,
+against the specification's section 7.3. The scan stage and the restitching
+now take ``capture_q``, and the floorplan check gained an item for it. On
+the chained database of the build of a20a632 both items fail:
+
+.. code-block:: text
+
+   FAIL  8 flops not scanned, all asynchronous or synchronizer first stages; others: {u_bridge.u_acknowledge_sync.stage_q\[0\]$_SDFF_PN0_} {u_bridge.u_request_sync.stage_q\[0\]$_SDFF_PN0_} {u_epoch.stage_q\[0\]$_SDFF_PN0_}
+   FAIL  4 synchronizer first stages (4), scanned: {u_bridge.u_acknowledge_sync.capture_q$_SDFF_PN0_} ...
+
+and on that of run 28 both pass (9,524 scan flops, 9 left out).
+
+Old chain ends. Restitching now renames the old chain end's net when its
+``scan_out`` port moves (section 9), so the final stage's rename finds
+nothing. Tried first on the tree database of a20a632 with the ports put
+back on their old nets, it renamed six nets and left no net named after a
+port it does not reach. In run 28 it renamed five.
+
+Fabric delay stages. In the first trial of the split below, eight stages
+sized on the first stage's delay (17.4 ps, the later ones 17.8 ps)
+overshot, and the stage stopped:
+
+.. code-block:: text
+
+   CTS: 9 fabric delay stages, gap -10.0 ps, 17.8 ps a stage
+   Error: cts.tcl, 583 CTS: fabric tree -10.0 ps off the core tree after 9 delay stages
+
+The loop now takes a stage off when the gap is negative.
+
+Tree buffers split (the fourth attempt on the clock_tree check). In the
+build of a20a632 the latest registers sat behind four level-5 buffers that
+had been moved out of the hot spot to the south strip (y 10.5 um). Each
+drove 19 to 24 leaf buffers up to 50 um north into the hot spot, and the
+stage from their input to the leaf buffers took about 90 ps at SS:
+
+.. code-block:: text
+
+   _85360_                  ICGx3  (140.6, 54.8)  in 319.0 ps
+   clkbuf_leaf_256_core_clk BUFx8  (141.7, 54.5)  in 267.7 ps
+   clkbuf_5_22_0_core_clk   BUFx12 (149.0, 10.5)  in 177.5 ps  fanout 25
+   clkbuf_3_5_0_core_clk    BUFx12 (125.0, 66.2)  in 111.7 ps
+
+The hot spot spans the east region from the south strip to the north
+strip, and its west edge meets banks 3 and 7, so the only places for an
+upper buffer near its middle are the strips and the row gap at x 125 um.
+A moved last-level buffer with leaves over 30 um away now gets a copy on
+its input net, placed just outside the area nearest to those leaves and
+to the input's driver, and each leaf takes the nearer buffer. The trials
+ran the tree stage on the detailed placement of a20a632 and read the
+arrivals at SS on a global route of the tree database (run 27):
+
+============================================  ============  ============
+Group, latest arrival at SS (ps)              a20a632       split
+============================================  ============  ============
+clkbuf_5_22_0 (south strip)                   355.7         326.9
+clkbuf_5_23_0 (south strip)                   353.2         324.1
+clkbuf_5_21_0 (south strip)                   331.5         333.6
+============================================  ============  ============
+
+A first trial split the upper levels as well; every level-5 buffer's input
+then came about 15 ps later (clkbuf_5_16_0 155.8 to 170.7 ps at the
+placement estimate), so only the last level is split.
+
+In run 28 the changed scan flops moved the placement, and the tree came
+out differently. Two buffers were split (clkbuf_5_22_0, 8 of 26 leaves,
+and clkbuf_5_25_0), but clkbuf_5_23_0 was not: all its 23 leaves lay 26 to
+60 um away, so the place nearest to them was the buffer's own. Its group
+stayed the latest, and the SRAM clock buffer of bank 5 gave the earliest
+pin:
+
+.. code-block:: text
+
+   SS  9462  255.7  301.2  371.6  115.9  256 to 335  read from SS.spef
+           latest u_scoreboard.target_q[350]$_SDFFCE_PP0P_/CLK, earliest u_lookup.g_bank[5].u_bank.u_sram.u_macro/clk
+
+A probe on run 28's detailed placement that places the copy for the
+farther half of the leaves when most are far (run 29, not committed) split
+clkbuf_5_23_0 as well (8 of 23). At the placement estimate it read:
+
+===============  ============  ============  ============
+SS, estimate     run 28        run 29        limit
+===============  ============  ============  ============
+earliest (ps)    251.4         251.4
+mean (ps)        293.1         291.9
+latest (ps)      336.9         322.3         350
+spread (ps)      85.5          70.9          80
+===============  ============  ============  ============
+
+In the build of a20a632 the routed latest arrival was 32 ps above its
+placement estimate and the spread 35 ps wider, so the probe would still
+miss after routing, and the early SRAM clock pin then sets the spread.
+The fourth attempt therefore misses too, and the check stays in
+signoff/pending.
+
+The table below compares the two release builds.
+
+==================================  ==================  ==================
+Figure                              Build of a20a632    Build of 29ab5cc
+==================================  ==================  ==================
+setup at SS (sign-off)              +12.2 ps            +6.7 ps
+hold, worst mode and corner         +7.0 ps             +5.2 ps
+slew pins over 0.32 ns at SS        0                   0
+hold buffers                        3,717               3,600
+final standard cells                57,496              57,465
+scan flops, left out                9,525, 8            9,524, 9
+VDD / VSS drop                      2.09% / 1.36%       2.09% / 1.36%
+virus power                         77.51 mW            77.62 mW
+sign-off clock_skew_ns              92.7 ps             87.8 ps
+port skew                           32.2 ps             25.1 ps
+clock_tree own check, SS            latest 370, spread  latest 372, spread
+                                    100 ps              116 ps
+verdict                             SIGNOFF PASS        SIGNOFF PASS
+==================================  ==================  ==================
+
+Route reached +6.02 ps of setup at SS and +5.06 ps of hold at FF with no
+router violation. The functional round changed 12 cells and routed clean,
+the shift round changed nothing, and the final stage renamed no net.
+``make signoff`` ended with sign-off's SIGNOFF PASS (its record check
+within 2% of runs/signoff.csv of a20a632) and the own checks' one miss,
+clock_tree; its exit status is therefore 2. The record run then wrote
+runs/signoff.csv from this build, and the release run followed.

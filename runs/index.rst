@@ -24,7 +24,7 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
       M7 to M9 grid
 11    shift-mode hold on      n/a          n/a        -90.0 ->    n/a       n/a         14,787      repair.rst
       run 6's tree, 20 ps                             +41.2 ps
-                                                      (shift, SS)
+                                                      shift, SS
 13    global route of run     +39.5 ps     0          +11.6 ps    0         n/a         n/a         repair.rst
       11, port buffers and
       margins
@@ -34,6 +34,13 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
 22    global route of run 20  +58.1 ps     0          +15.0 ps    0         n/a         14,679      closure.rst
       repaired on 15% more    (+30.4 ps
       wire capacitance        scaled)
+27    tree of a20a632's       n/a          n/a        n/a         n/a       n/a         n/a         closure.rst
+      placement with split
+      tree buffers, global
+      route of the tree
+29    tree of run 28's        n/a          n/a        n/a         n/a       n/a         n/a         closure.rst
+      placement, farther
+      half split (probe)
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================
 
 Runs after detailed routing (extracted wires):
@@ -48,11 +55,11 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
       route
 12    swaps on run 9          +5.2 ps      0          +3.4 ps     n/a       n/a         n/a         repair.rst
 14    clean build of          +12.1 ps     0          -80.1 ps    0         0 router,   8,872 of    signoff.rst
-      f7179f6, sign-off                                   (shift)               132 opens   cells
+      f7179f6, sign-off                               (shift)               132 opens   cells
 15    build of 646eb30,       +6.1 ps      0          -36.4 ps    0         0 router,   8,913 of    signoff.rst
-      sign-off                                            (shift, FF)           deck pass   cells
+      sign-off                                        shift, FF             deck pass   cells
 16    record of run 15 with   +6.1 ps      0          -36.4 ps    0         0 router,   8,913 of    closure.rst
-      the steady virus                                    (shift, FF)           deck pass   cells
+      the steady virus                                shift, FF             deck pass   cells
       window (77.52 mW)
 17    repair round on run 15  +5.4 ps      n/a        +10.1 ps    0         not routed  n/a         closure.rst
       (func), stopped before  (extracted,
@@ -62,21 +69,25 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
       95926f7, route
 21    run 20, functional      -80.0 ps     n/a        +6.5 ps     0         10,898,     n/a         closure.rst
       repair round                                                          stopped
-23    clean build of afa7fd6, +2.05 ps     0          +6.98 ps    0         0 router    14,679      closure.rst
-      route
+23    clean build of          +2.05 ps     0          +6.98 ps    0         0 router    14,679      closure.rst
+      afa7fd6, route
 23    run 23, functional      +12.8 ps     0          +9.5 ps     0         0 router    n/a         closure.rst
       round (placement-
       estimate slews); shift
-      round stopped (EST-0104)
+      round stopped
+      (EST-0104)
 24    changed functional      +5.2 ps      0          +6.3 ps     n/a       not routed  n/a         closure.rst
       round on run 20's
       routed database, to
       legalization
-25    run 23 through sign-off +12.7 ps     0          +7.0 ps     0         0 router,   8,597 of    closure.rst
-      (checkout 2fcc9e0)                                                    deck pass   cells
-                                                                            (FAIL:
+25    run 23 through          +12.7 ps     0          +7.0 ps     0         0 router,   8,597 of    closure.rst
+      sign-off (checkout                                                    deck pass   cells
+      2fcc9e0)                                                              (FAIL:
                                                                             netlist)
 26    release 1.0: build of   +12.2 ps     0          +7.0 ps     0         0 router,   8,597 of    closure.rst,
       a20a632, SIGNOFF PASS                           (both                 deck pass   cells       signoff.csv
                                                       modes, FF)
+28    release 1.1: clean      +6.7 ps      0          +5.2 ps     0         0 router,   8,609 of    closure.rst,
+      build of 29ab5cc,                               (both                 deck pass   cells       signoff.csv
+      SIGNOFF PASS                                    modes, FF)
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================
