@@ -9,8 +9,8 @@ array with its pins on the four edges that face the units it talks to. It is
 memories inside. The ports, formats and registers are specified in the
 document "Putty-RBT interface".
 
-The figures in sections 1 to 9 are those of the build of a20a632 (release
-1.0), from its stages, its release sign-off run, the block's own checks and
+The figures in sections 1 to 9 are those of the build of 29ab5cc (release
+1.1), from its stages, its release sign-off run, the block's own checks and
 its hand-off views. Section 10 gives the status of the release.
 
 =============
@@ -34,23 +34,30 @@ latest, against 80 ps. Its figures are listed below.
 Corner  Earliest   Mean (ps)   Latest     Skew (ps)   SRAM clock pins
         (ps)                   (ps)                   (ps)
 ======  =========  ==========  =========  ==========  ===================
-SS      269.5      299.5       369.5      100.0       285 to 330
-TT      201.2      226.6       289.6      88.4        213 to 252
-FF      161.6      185.3       244.1      82.5        172 to 208
+SS      255.7      301.2       371.6      115.9       256 to 335
+TT      193.8      228.1       292.9      99.1        194 to 256
+FF      158.5      186.6       249.2      90.7        158 to 211
 ======  =========  ==========  =========  ==========  ===================
 
 The check misses in this build. The latest arrival is over 350 ps at SS, and
 the skew is over 80 ps at every corner. The mean arrival is within 350 ps at
-every corner. The pins that set the latest and earliest arrivals are listed
-below.
+every corner. The flops and macros whose clock pins set the latest and
+earliest arrivals are listed below.
 
-======  ================================  ===============================================
-Corner  Latest pin                        Earliest pin
-======  ================================  ===============================================
-SS      ``u_scoreboard.target_q[189]``    ``u_scrub.scrub_row[26]``
-TT      ``u_scoreboard.target_q[189]``    ``u_lookup.g_bank[2].u_bank.d_access_q[8]``
-FF      ``u_scoreboard.target_q[189]``    ``u_lookup.g_bank[2].u_bank.d_access_q[8]``
-======  ================================  ===============================================
+======  ================================  ==============================================
+Corner  Latest                            Earliest
+======  ================================  ==============================================
+SS      ``u_scoreboard.target_q[350]``    ``u_lookup.g_bank[5].u_bank.u_sram.u_macro``
+TT      ``u_scoreboard.target_q[350]``    ``u_lookup.g_bank[5].u_bank.u_sram.u_macro``
+FF      ``u_scoreboard.target_q[604]``    ``u_lookup.g_bank[5].u_bank.u_sram.u_macro``
+======  ================================  ==============================================
+
+Tree buffers are moved out of the routing channels and the hot spot. A moved
+buffer of the last level whose leaf buffers lie more than 30 um away gets a
+copy on the same input net, named with the suffix ``_split`` and placed
+nearer those leaves, and each leaf takes the nearer of the two. In this build
+two buffers are split in this way, ``clkbuf_5_22_0_core_clk`` and
+``clkbuf_5_25_0_core_clk``.
 
 The neighbours should build to the mean arrival at the block's port
 registers. Sign-off measures it as listed below, together with the port
@@ -61,12 +68,12 @@ register farthest from it. Its limit on that distance is 58.8 ps on
 Clock       Corner  Port registers  Mean arrival  Farthest from the
                                     (ps)          mean (ps)
 ==========  ======  ==============  ============  ===================
-core_clk    SS      572             278.6         32.2
-core_clk    TT      572             211.1         28.0
-core_clk    FF      572             172.9         25.7
-fabric_clk  SS      63              271.9         19.7
-fabric_clk  TT      63              199.0         15.7
-fabric_clk  FF      63              156.5         13.5
+core_clk    SS      572             280.2         19.5
+core_clk    TT      572             212.5         15.4
+core_clk    FF      572             174.1         15.7
+fabric_clk  SS      63              270.8         15.8
+fabric_clk  TT      63              197.9         12.4
+fabric_clk  FF      63              155.3         10.7
 ==========  ======  ==============  ============  ===================
 
 =================
@@ -101,13 +108,13 @@ listed below.
 ============  ======  ==========  ==============================================
 Check         Corner  Slack (ps)  Path
 ============  ======  ==========  ==============================================
-output setup  SS      +28.4       ``u_core_reset.stage_q[1]`` to
-                                  ``d2d_ack0_ready``
-setup         SS      +12.2       ``u_regs.dbg_rec_entry[0]`` to
-                                  ``u_regs.entry_q[17]``
-hold          FF      +7.0        ``u_lookup.g_bank[0].u_bank.sram_addr_q[2]``
-                                  to its SRAM's ``addr_in[2]``
-output hold   FF      +63.4       ``u_ahb.early_q`` to ``ahb_hreadyout``
+output setup  SS      +28.3       ``u_core_reset.stage_q[1]`` to
+                                  ``d2d_ack2_ready``
+setup         SS      +6.7        ``u_regs.dbg_rec_entry[2]`` to
+                                  ``u_regs.entry_q[19]``
+hold          FF      +5.2        ``u_scoreboard.target_q[29]`` to the scan
+                                  input of ``u_scoreboard.target_q[669]``
+output hold   FF      +62.9       ``u_ahb.early_q`` to ``ahb_hreadyout``
 ============  ======  ==========  ==============================================
 
 =================
@@ -208,7 +215,7 @@ shift      ``test_mode`` high, which holds both internal resets released,
 The chains are restitched once the clock tree is built. The flops are taken
 by local clock driver, with the drivers in a serpentine over bands of 20 um
 from south to north, so that consecutive flops share a driver wherever the
-balance allows. In this build 8,313 of the 9,516 hops from one flop to the
+balance allows. In this build 8,281 of the 9,515 hops from one flop to the
 next share a local clock driver. The chains, as ``build/stages/scan_chains.txt``
 of the build lists them, are given below. Each SDFH flop inverts the bit it
 shifts, and the lockup latch does not.
@@ -216,20 +223,26 @@ shifts, and the lockup latch does not.
 =======  ===========  ==========================================================
 Chain    Flops        Content
 =======  ===========  ==========================================================
-0 to 4   1,191 each   core domain, by local clock driver
-5, 6     1,190 each   core domain, by local clock driver
-7        1,190        1,111 core-domain flops by local clock driver, then the
-                      lockup latch ``scan_lockup`` and the 79 fabric-domain
+0 to 3   1,191 each   core domain, by local clock driver
+4 to 6   1,190 each   core domain, by local clock driver
+7        1,190        1,112 core-domain flops by local clock driver, then the
+                      lockup latch ``scan_lockup`` and the 78 fabric-domain
                       flops, ending on ``u_ahb.state_q[0]``
 =======  ===========  ==========================================================
 
 The lockup latch is transparent while the core clock is low and absorbs the
 skew between the two trees in shift mode. The last chain ends on the AHB
 state register, so that the flop that ``scan_out[7]`` leaves from does not
-depend on placement. The block's own ``scan_shift`` check shifted 20,595 bits
-through all 9,525 flops of the final netlist with no mismatch.
+depend on placement. The block's own ``scan_shift`` check shifted 20,596 bits
+through all 9,524 flops of the final netlist with no mismatch.
 
-The scan stage leaves the flops below out of the chains.
+When a chain's ``scan_out`` port moves to a new last flop, the net of the
+old last flop keeps its functional loads and is renamed
+``scan_out_N_net`` by the restitching. In this build it renamed five such
+nets, on chains 0, 1, 3, 5 and 6, and the final stage found none left to
+rename.
+
+The scan stage leaves the nine flops below out of the chains.
 
 ==============================================  ==================================
 Flop                                            Reason given by the scan stage
@@ -237,22 +250,17 @@ Flop                                            Reason given by the scan stage
 ``u_core_reset.stage_q[0]``, ``stage_q[1]``     asynchronous clear, no scan twin
 ``u_fabric_reset.stage_q[0]``, ``stage_q[1]``   asynchronous clear, no scan twin
 ``u_ahb.early_q``                               asynchronous clear, no scan twin
-``u_bridge.u_request_sync.stage_q[0]``          taken as a synchronizer's first
-                                                stage
-``u_bridge.u_acknowledge_sync.stage_q[0]``      taken as a synchronizer's first
-                                                stage
-``u_epoch.stage_q[0]``                          taken as a synchronizer's first
-                                                stage
+``u_bridge.u_request_sync.capture_q``           synchronizer's first stage
+``u_bridge.u_acknowledge_sync.capture_q``       synchronizer's first stage
+``u_bridge.u_core_reset_sync.capture_q``        synchronizer's first stage
+``u_bridge.u_fabric_reset_sync.capture_q``      synchronizer's first stage
 ==============================================  ==================================
 
-This is not the list of the specification, section 7.3. The flops that
-sample the other domain are the ``capture_q`` flops of the four bridge
-synchronizers (``u_request_sync``, ``u_acknowledge_sync``,
-``u_core_reset_sync`` and ``u_fabric_reset_sync``), and in this build all
-four are scan flops in the chains. The ``stage_q[0]`` flops left out in
-their place are the second stages of the request and acknowledge
-synchronizers, and ``u_epoch.stage_q[0]`` is a stage of the message build,
-not a crossing.
+This is the list of the specification, section 7.3. The ``capture_q``
+flops are the ones that sample the other domain. The later synchronizer
+stages, such as ``u_bridge.u_request_sync.stage_q[0]`` and
+``u_bridge.u_acknowledge_sync.stage_q[0]``, are scan flops, and so is
+``u_epoch.stage_q[0]``, which is a stage of the message build.
 
 =============
 6. Power
@@ -281,10 +289,10 @@ combinational group of the power report.
 ==========  ===============  =====  =========  =====  =====  ======  ======
 Run         Source           Clock  Registers  Logic  Cells  Macros  Total
 ==========  ===============  =====  =========  =====  =====  ======  ======
-virus       sign-off         6.12   6.27       8.75   21.15  56.36   77.51
+virus       sign-off         6.24   6.28       8.74   21.27  56.35   77.62
             ``power``
-virus       ``power_ratio``  6.03   6.20       8.18   20.41  29.03   49.44
-workload    ``power_ratio``  5.80   4.60       3.20   13.60  29.07   42.67
+virus       ``power_ratio``  6.16   6.21       8.17   20.54  29.03   49.57
+workload    ``power_ratio``  5.92   4.60       3.21   13.72  29.07   42.79
 ==========  ===============  =====  =========  =====  =====  ======  ======
 
 Sign-off's figure uses extracted wires. Its macro power is Liberty's figure
@@ -292,7 +300,7 @@ from an abstract model, to which sign-off adds the specification's budget of
 3.0 mW for each ``fakeram_256x64`` and 0.8 mW for each ``fakeram7_64x28``.
 The block's own ``power_ratio`` check estimates wires from placement, counts
 the macros at Liberty's figure alone and compares the standard cells over
-2,999 cycles of each testbench window. The virus draws 1.501 times the
+2,999 cycles of each testbench window. The virus draws 1.497 times the
 workload's standard-cell power, against the specification's 1.20. The die's
 supply should be sized for the sign-off figure.
 
@@ -306,7 +314,7 @@ The drop that sign-off measures at the virus power is listed below.
 =====  =========  ========  ===================================================
 Rail   Drop (mV)  Drop (%)  Worst point
 =====  =========  ========  ===================================================
-VDD    13.2       2.09      ``clkload9`` at (68.85, 114.75)
+VDD    13.2       2.09      ``_84461_`` at (78.354, 114.75)
 VSS    8.58       1.36      ``u_cmd_in.g_record[3].u_record.u_macro`` at
                             (8.395, 81.504)
 =====  =========  ========  ===================================================
@@ -328,12 +336,12 @@ check.
 =====  ============
 Layer  Wire (mm)
 =====  ============
-M2     102.7
-M3     210.7
-M4     136.9
-M5     130.2
-M6     70.4
-M7     56.3
+M2     102.8
+M3     210.9
+M4     136.5
+M5     130.0
+M6     71.4
+M7     56.0
 =====  ============
 
 No layer up to M9 is left free above the block. The mesh straps cover 76% of
@@ -364,10 +372,10 @@ known limits of the views.
   can cross the block.
 * The Liberty models carry no OCV. Their setup and hold margins are those of
   the block without derates, so with OCV they are optimistic at the inputs
-  by up to 43.8 ps of setup and 23.4 ps of hold at SS.
+  by up to 37.7 ps of setup and 24.8 ps of hold at SS.
 * The Liberty models give each output one clock-to-output arc, from the
   latest path. The earliest clock to output at the top is therefore too
-  late, by up to 342.3 ps at SS, 279.5 ps at TT and 244.5 ps at FF in the
+  late, by up to 374.7 ps at SS, 300.8 ps at TT and 255.1 ps at FF in the
   model comparison of the run record "Hand-off views", section 4. Hold into
   the units behind the block's outputs must be timed flat, with the netlist
   and SPEF views.
@@ -402,10 +410,17 @@ report".
 10. Status
 =============
 
-Release 1.0 (commit a20a632) is signed off (SIGNOFF PASS, 29 checks). In
-its build, setup at SS is +12.2 ps, hold +7.0 ps at FF in both modes, no
-pin exceeds the slew limit, and IR drop is 2.09% on VDD and 1.36% on VSS at
-77.51 mW. The block's own clock_tree check misses: core clock insertion
-earliest, mean and latest 270, 300 and 370 ps at SS (spread 100 ps), 201,
-227 and 290 ps at TT (88 ps), and 162, 185 and 244 ps at FF (82 ps),
-against 350 ps and 80 ps. The neighbours should build to the mean.
+Release 1.1 is commit 9e04dd4. Its figures come from one ``make signoff``
+run from an empty build folder at 29ab5cc, and the release sign-off run of
+that build gives SIGNOFF PASS with 29 checks. The release is not signed off,
+because the block's own ``clock_tree`` check misses. Setup
+at SS is +6.7 ps, hold at FF is +5.2 ps in both modes, no pin exceeds the
+slew limit, and the IR drop at the virus power of 77.62 mW is 2.09% on VDD
+and 1.36% on VSS. The block's own ``clock_tree`` check misses against 350 ps
+and 80 ps, with the core clock insertion below (earliest, mean and latest,
+then the skew). Every other own check passes, and the neighbours should
+build to the mean.
+
+- SS 256, 301 and 372 ps, skew 116 ps
+- TT 194, 228 and 293 ps, skew 99 ps
+- FF 158, 187 and 249 ps, skew 91 ps
