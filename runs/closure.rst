@@ -6,8 +6,11 @@ Closure after the first full sign-off
    646eb30 (clone at /var/cache, stages reused by input hash) and the
    build of 95926f7 to 41ce2f4, a clone made from an empty build folder
    whose later commits changed only the repair rounds, each picked up
-   before its stage ran; both at 8 threads. Sign-off figures name their
-   run.
+   before its stage ran; both at 8 threads. Section 11 adds one make
+   signoff of 29ab5cc in a fresh clone with an empty build folder, and
+   trials of the tree stage on the detailed placements of a20a632 and of
+   that build, read with openroad sessions that were not committed.
+   Sign-off figures name their run.
 
 The recorded sign-off of the build of 646eb30 left three misses: hold in
 shift mode on the bridge's held-bus paths, slews after a full global

@@ -34,7 +34,7 @@ One own check is open: `scripts/checks/clock_tree` misses its latest-arrival and
 | virus to workload standard-cell power | at least 1.20 | 1.497 | `scripts/checks/power_ratio`, build of 29ab5cc |
 
 Open and known:
-- The clock_tree check's latest-arrival rule (372 ps against 350) and spread rule (116, 99 and 91 ps against 80) stay missed after four attempts. The latest registers sit behind a level-5 buffer in the south strip that drives 23 leaf buffers up to 60 um into the hot spot, which spans the east region and keeps tree buffers above the leaf level out; the earliest pin is bank 5's SRAM clock. The split of moved tree buffers (the fourth attempt) left that buffer whole; a probe that splits off the farther half reached a 71 ps spread at the placement estimate, which the routed wires would widen by about 35 ps (runs/closure.rst, section 11).
+- The clock_tree check's latest-arrival rule (372 ps against 350) and spread rule (116, 99 and 91 ps against 80) stay missed after four attempts. The latest registers sit behind a level-5 buffer in the south strip that drives 23 leaf buffers up to 60 um into the hot spot, which spans the east region and keeps tree buffers above the leaf level out; the earliest pin is bank 5's SRAM clock. The best figure was that of release 1.0 (latest 370 ps, spread 100, 88 and 82 ps). The split of moved tree buffers (the fourth attempt) left that buffer whole; a probe that splits off the farther half reached a 71 ps spread at the placement estimate, which the routed wires would widen by about 35 ps (runs/closure.rst, section 11).
 - The LEF abstract obstructs M1 to M9 (the block's M8 and M9 mesh), and the Liberty models carry no OCV and only the latest clock-to-output arc (runs/views.rst).
 - Sign-off adds the specification's macro budget to each fakeram's own Liberty power (56.4 mW of macros against the specification's 27.2 mW), the more severe reading; the IR figure is met with it. The M7 straps over the hot spot stand at the core's pitch, not doubled as the specification's power section plans; IR is met without them.
 
