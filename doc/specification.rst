@@ -539,8 +539,11 @@ The estimated power is 27.2 mW of macros and 10 to 20 mW of cells, about
 matcher and age matrix are the densest and busiest cells and the timing hot
 spot. They are placed between a VDD and a VSS bump at a local density no
 higher than the average outside the macros (about 45%), with twice the M5 to
-M7 strap density above them. Their highest-current cells are spread over the
-region rather than packed at its centre. A load spread along a strap fed from
+M7 strap density above them. The region spans the east region and is split
+by an 8 um band that carries the bank array's row gap across it, so that the
+clock tree's branches can run in that band (section 12); the two boxes hold
+the area that the average density needs. Their highest-current cells are
+spread over the region rather than packed at its centre. A load spread along a strap fed from
 both ends drops half as much as the same load at its middle ("IR-drop aware
 cell placement", section on a one-dimensional model of a power strap). That
 reference assumes edge pads, and with bumps the same rule is applied between
@@ -562,8 +565,11 @@ hot spot. The tree is built with M5 wire parasitics and LVT buffers, aiming at
 300 ps insertion and 60 ps skew against the limits of 350 ps and 80 ps. The
 margin of 50 ps and 20 ps is kept for OCV and for the SRAM clock pins. These
 pins are taken off the tree before clock tree synthesis and attached to the
-register tree after it, so that each macro is clocked from the branch of its
-own input registers. The fabric clock tree serves only the north strip.
+register tree after it, each through a BUFx12 beside the pin, fed from the
+nearest leaf net of the macro's own input registers or, where that net's
+driver is more than 20 um away, from the nearest leaf net of the core tree.
+A longer feed wire loads its leaf buffer and makes the macro the latest pin
+of the tree. The fabric clock tree serves only the north strip.
 
 In shift mode one clock drives both ports, and the fabric tree's insertion is
 about 100 ps below the core tree's. The bridge's crossings and the fabric

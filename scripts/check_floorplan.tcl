@@ -192,19 +192,28 @@ set region [$block findRegion hot_spot]
 if {$region eq "NULL"} {
   check 0 "hot spot region present"
 } else {
-  set box [lindex [$region getBoundaries] 0]
+  # The region is two boxes, below and above the band that carries the row
+  # gap across the east region; the density is taken over both.
+  set boxes [$region getBoundaries]
   set used 0.0
+  set region_area 0.0
+  foreach box $boxes {
+    set region_area [expr {$region_area + [um [$box getDX]] * [um [$box getDY]]}]
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} continue
     set cell [$inst getBBox]
     set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
     set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      set used [expr {$used + [area_um2 $master]}]
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set used [expr {$used + [area_um2 $master]}]
+        break
+      }
     }
   }
-  set density [expr {$used / ([um [$box getDX]] * [um [$box getDY]])}]
+  set density [expr {$used / $region_area}]
   check [expr {$density <= $average + 0.01}] [format "hot spot density %.1f%%, average outside macros %.1f%%" \
     [expr {100 * $density}] [expr {100 * $average}]]
 }

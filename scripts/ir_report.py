@@ -442,8 +442,12 @@ def main():
                      f"(build/stages/VDD.vsrc, VSS.vsrc and .feeds).")
 
     # Hot spot: density and straps, from the final DEF
-    hot = design.regions["hot_spot"][0]
-    hot_area = (hot[2] - hot[0]) * (hot[3] - hot[1])
+    # The region may be several boxes (below and above the row-gap band):
+    # density over their sum, strap pitches across their outline.
+    hot_boxes = design.regions["hot_spot"]
+    hot_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in hot_boxes)
+    hot = (min(b[0] for b in hot_boxes), min(b[1] for b in hot_boxes),
+           max(b[2] for b in hot_boxes), max(b[3] for b in hot_boxes))
     hot_cells = 0.0
     all_cells = 0.0
     for name, master, box, _ in placed:
@@ -453,7 +457,7 @@ def main():
         all_cells += area
         x = (box[0] + box[2]) / 2
         y = (box[1] + box[3]) / 2
-        if hot[0] <= x <= hot[2] and hot[1] <= y <= hot[3]:
+        if any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in hot_boxes):
             hot_cells += area
     keep_out = sum((box[2] - box[0] + 2 * HALO_UM) * (box[3] - box[1] + 2 * HALO_UM)
                    for _, _, box, _ in layout_png.macros(placed))
@@ -472,8 +476,9 @@ def main():
         hot_rows.append([f"{layer} VDD strap pitch (um)", f"{inside:.2f}" if inside else "none",
                          f"{whole:.2f}" if whole else "none"])
     hot_text = table(["Quantity", "Hot spot", "Whole core"], hot_rows,
-                     f"The hot-spot region ({hot[0]:.1f}, {hot[1]:.1f}) to ({hot[2]:.1f}, {hot[3]:.1f}) um, "
-                     f"{hot_area:.0f} um2, is compared below with the whole core in the final DEF of the build "
+                     f"The hot-spot region, "
+                     + " and ".join(f"({b[0]:.1f}, {b[1]:.1f}) to ({b[2]:.1f}, {b[3]:.1f}) um" for b in hot_boxes)
+                     + f", {hot_area:.0f} um2, is compared below with the whole core in the final DEF of the build "
                      f"of {build}. The whole-core density is taken over the core outside the macros and "
                      f"their {HALO_UM:.0f} um halos, and a pitch is the mean over the region, the macro grid aside.")
 

@@ -365,6 +365,15 @@ foreach entry $moved_buffers {
   }
   if {[llength $far] < 2} continue
 
+  # Where most loads are far, the point nearest to all of them is the
+  # buffer's own (clkbuf_5_23_0 in the build of 29ab5cc: 23 leaves 26 to
+  # 60 um away, left whole). The copy then serves the farther half.
+  if {[llength $far] > [llength $loads] / 2} {
+    set keyed [lmap iterm $loads {list [manhattan $here [[$iterm getInst] getLocation]] $iterm}]
+    set sorted [lmap entry [lsort -integer -decreasing -index 0 $keyed] {lindex $entry 1}]
+    set far [lrange $sorted 0 [expr {[llength $loads] / 2 - 1}]]
+  }
+
   # Place the copy for the far loads, then give each load the nearer buffer
   # and place the copy once more for the loads that it keeps.
   set group $far
@@ -415,10 +424,18 @@ puts "CTS: $splits moved tree buffers split"
 # SRAM clocks
 # ------------------------------------------------------------------------------
 
-# A macro's clock pin loads as much as 50 registers, so each macro gets a
-# BUFx12 of its own beside its clock pin. The buffer is fed from the net
-# that feeds most of the macro's input registers' drivers, so that the
-# macro is clocked with them.
+# A macro's clock pin loads as much as 50 registers (25 fF), so each macro
+# gets a BUFx12 of its own beside its clock pin. It was fed from the net that
+# feeds most of the macro's input registers' drivers, so that the macro is
+# clocked with them. Those drivers stood 7 to 85 um from the pin, and that
+# wire hung on a leaf buffer (BUFx8): the SRAM pins were then the latest of
+# the tree, 294 to 328 ps at SS on the placement estimate against a register
+# mean of 286 and a latest register of 315. A BUFx12 beside the driver with
+# the long wire to the pin on its output was later still (323 to 363 ps), as
+# the pin's 25 fF then sits at the wire's far end. The buffer therefore
+# stays beside the pin and is fed from the nearest of its input registers'
+# feed nets, or, where that net's driver is more than 20 um away, from the
+# core tree's nearest leaf net.
 proc driver_input {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -433,27 +450,59 @@ proc driver_input {net} {
   return NULL
 }
 
+# The net of the list whose driver is nearest to the point, and that distance
+proc nearest_feed {nets point} {
+  set best {}
+  foreach net $nets {
+    set there [driver_point $net]
+    if {![llength $there]} continue
+    set length [manhattan $there $point]
+    if {![llength $best] || $length < [lindex $best 0]} {
+      set best [list $length $net]
+    }
+  }
+  return $best
+}
+
+set core_leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_core_clk [$inst getName]]} {
+    lappend core_leaf_nets [[$inst findITerm Y] getNet]
+  }
+}
+set feed_reach [dbu 20.0]
+
 set sram_master [$db findMaster BUFx12_ASAP7_75t_L]
 set index 0
 dict for {macro registers} $macro_registers {
-  set count [dict create]
+  set feeds {}
   foreach register $registers {
     set feed [driver_input [[$register findITerm CLK] getNet]]
-    if {$feed ne "NULL"} {
-      dict incr count [$feed getName]
+    if {$feed ne "NULL" && $feed ni $feeds} {
+      lappend feeds $feed
     }
   }
-  set feed [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $count]] 0]
+  set pin_box [[$macro findITerm clk] getBBox]
+  set pin_point [list [$pin_box xCenter] [$pin_box yCenter]]
+  lassign [nearest_feed $feeds $pin_point] length feed
+  set source "input registers' feed"
+  if {$feed eq "" || $length > $feed_reach} {
+    lassign [nearest_feed $core_leaf_nets $pin_point] length feed
+    set source "nearest leaf net"
+  }
+  if {$feed eq ""} {
+    error "no clock feed found for [$macro getName]"
+  }
   set buffer [odb::dbInst_create $block $sram_master sram_clock_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $feed]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   [$macro findITerm clk] connect $net
-  set pin_box [[$macro findITerm clk] getBBox]
-  $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+  $buffer setLocation {*}$pin_point
   $buffer setPlacementStatus PLACED
-  puts [format "CTS: %-44s sram_clock_%d from %s" [$macro getName] $index $feed]
+  puts [format "CTS: %-44s sram_clock_%d from %s, %s, driver %.1f um away" \
+    [$macro getName] $index [$feed getName] $source [um $length]]
   incr index
 }
 

@@ -161,9 +161,9 @@ if {![llength $best]} {
 }
 lassign $best distance centre_x centre_y
 
-# The region spans the east region and is as tall as the average density
-# needs. It is exclusive, so the hot spot holds its own cells alone and at
-# that density.
+# The region spans the east region and holds as much area as the average
+# density needs. It is exclusive, so the hot spot holds its own cells alone
+# and at that density.
 set target_density 0.60
 set region_width  [expr {$east_right - $east_left}]
 set tap_area 0.0
@@ -175,19 +175,54 @@ foreach inst [$block getInsts] {
 }
 # Taps stand in the region too, at their share of the free area.
 set region_height [expr {$hot_area / ($average - $tap_area / $free_area) / $region_width}]
-set region_bottom [expr {max([um [$core yMin]], $centre_y - $region_height / 2.0)}]
-set region_top    [expr {min([um [$core yMax]], $region_bottom + $region_height)}]
-set region_bottom [expr {$region_top - $region_height}]
+
+# The clock tree's branches run along the north and south strips and the row
+# gap between the bank rows, and no tree buffer above the leaf level stands
+# in the hot spot. One region as tall as the east region left the strips as
+# the only places for those buffers east of the banks, and their leaf
+# buffers up to 60 um into the region were the latest of the tree. The row
+# gap therefore runs on across the east region as a band outside the hot
+# spot, which is split into a box below the band and one above it, with the
+# same area in all.
+set lower_row_top  ""
+set upper_row_base ""
+set bank_bases [lsort -real -unique [lmap inst [macros_of fakeram_256x64] {um [[$inst getBBox] yMin]}]]
+set row_split  [expr {([lindex $bank_bases 0] + [lindex $bank_bases end]) / 2.0}]
+foreach inst [macros_of fakeram_256x64] {
+  set box [$inst getBBox]
+  if {[um [$box yMin]] < $row_split} {
+    set top [um [$box yMax]]
+    set lower_row_top [expr {$lower_row_top eq "" ? $top : max($lower_row_top, $top)}]
+  } else {
+    set base [um [$box yMin]]
+    set upper_row_base [expr {$upper_row_base eq "" ? $base : min($upper_row_base, $base)}]
+  }
+}
+if {$lower_row_top eq "" || $upper_row_base eq "" || $upper_row_base <= $lower_row_top} {
+  error "no row gap between the bank rows (lower top $lower_row_top, upper base $upper_row_base)"
+}
+set band_bottom $lower_row_top
+set band_top    $upper_row_base
+set span [expr {$region_height + $band_top - $band_bottom}]
+set region_bottom [expr {max([um [$core yMin]], $centre_y - $span / 2.0)}]
+set region_top    [expr {min([um [$core yMax]], $region_bottom + $span)}]
+set region_bottom [expr {$region_top - $span}]
+if {$region_bottom >= $band_bottom || $region_top <= $band_top} {
+  error [format "hot spot (%.2f to %.2f) does not reach past the row gap (%.2f to %.2f)" \
+    $region_bottom $region_top $band_bottom $band_top]
+}
 
 set region [odb::dbRegion_create $block hot_spot]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [dbu $east_left] [dbu $region_bottom] [dbu $east_right] [dbu $region_top]
+odb::dbBox_create $region [dbu $east_left] [dbu $region_bottom] [dbu $east_right] [dbu $band_bottom]
+odb::dbBox_create $region [dbu $east_left] [dbu $band_top] [dbu $east_right] [dbu $region_top]
 set group [odb::dbGroup_create $region hot_spot]
 foreach inst $hot_cells {
   $group addInst $inst
 }
-puts [format "Place: hot spot %d cells, %.1f um2, region (%.2f %.2f) (%.2f %.2f) about bumps' midpoint (%.2f, %.2f)" \
-  [llength $hot_cells] $hot_area $east_left $region_bottom $east_right $region_top $centre_x $centre_y]
+puts [format "Place: hot spot %d cells, %.1f um2, region (%.2f %.2f) (%.2f %.2f) and (%.2f %.2f) (%.2f %.2f) about bumps' midpoint (%.2f, %.2f)" \
+  [llength $hot_cells] $hot_area $east_left $region_bottom $east_right $band_bottom \
+  $east_left $band_top $east_right $region_top $centre_x $centre_y]
 
 # ------------------------------------------------------------------------------
 # Global placement
