@@ -574,3 +574,72 @@ the shift round changed nothing, and the final stage renamed no net.
 within 2% of runs/signoff.csv of a20a632) and the own checks' one miss,
 clock_tree; its exit status is therefore 2. The record run then wrote
 runs/signoff.csv from this build, and the release run followed.
+
+12. Row-gap band through the hot spot (fifth attempt)
+-----------------------------------------------------
+
+Trials of the tree stage on a fresh clone's placement (runs 30 to 32),
+read with an openroad session that was not committed: arrivals at SS,
+late and with the 5% derate, at every core register and SRAM clock pin,
+grouped by the last tree buffer above the leaves, once on the placement
+estimate and once on a global route of the tree database (the grt stage's
+layers, adjustment and iterations, no repair). Run 28's tree stage gave
+the same placement-estimate figures in this session as in its build.
+
+The cause. The hot-spot region was one box as tall as the east region
+(y 13.5 to 119.9 um), and no tree buffer above the leaf level may stand
+in it, so east of the banks such buffers stood only in the north and south
+strips. Their leaf buffers reached up to 60 um into the region, and those
+registers were the latest of the tree.
+
+The fix. The architecture runs the tree's branches along the strips and
+the row gap. The row gap between the bank rows (y 62.7 to 70.7) now runs
+on across the east region as a band outside the hot spot, which is split
+into a box below the band and one above it, with the same area in all
+(y 9.5 to 62.7 and 70.7 to 123.9). Tree buffers moved out of the hot spot
+then go to the band or a strip, whichever is nearer. Each box is 53.2 um
+tall, so no row of the region lies more than 26.6 um from a place where
+such a buffer may stand, against up to 53 um before.
+
+Run 30 (band alone) brought the registers within 60 ps at the global
+route, but the SRAM clock pins became the latest, up to 424.5 ps at the
+global route (record memory 0). Each macro's BUFx12 stood beside its clock
+pin and was fed from the leaf net feeding most of its input registers;
+those nets' drivers stood 7 to 85 um away, and the long wire hung on a
+BUFx8 leaf buffer. Run 31 put the BUFx12 beside the feed's driver instead,
+so that it drives the long wire: the pins came later still (323 to 363 ps
+at the estimate), because the pin's 25 fF then sits at the far end of that
+wire. Run 32 keeps the buffer beside the pin and feeds it from the nearest
+feed net of its input registers, or, where that net's driver is more than
+20 um away, from the core tree's nearest leaf net (the four lower banks;
+every feed driver is now within 10 um). The farther-half split of run 29
+is also in run 32.
+
+====================  =============  =============  =============  =============
+SS, ps                run 28         run 30         run 31         run 32
+====================  =============  =============  =============  =============
+estimate: earliest    251.4          267.8          267.7          267.6
+estimate: mean        293.1          286.3          286.0          285.9
+estimate: latest      336.9          327.6 (SRAM)   363.2 (SRAM)   313.3
+estimate: spread      85.5           59.9           95.6           45.6
+global route:         264.0 /        275.7 /        not run        272.9 /
+earliest / mean       309.8          300.1                         299.1
+global route: latest  367.9          424.5 (SRAM)   not run        335.2
+global route: spread  103.9          148.9                         62.3
+====================  =============  =============  =============  =============
+
+The tree stage's own figures (placement estimate after its repair; setup
+at SS, hold at FF):
+
+====================  =============  =============  =============  =============
+Tree stage            run 28         run 30         run 31         run 32
+====================  =============  =============  =============  =============
+setup WNS             -15.5 ps       +2.7 ps        +3.1 ps        +2.4 ps
+hold WNS              +12.3 ps       +11.8 ps       +12.8 ps       +12.1 ps
+standard cells        55,418         55,171         56,757         54,682
+====================  =============  =============  =============  =============
+
+Run 28's column here is its tree stage rerun in this session at 6 threads
+(its clock figures equal the build's). The hot spot's density on the
+chained database of run 32 is 43.7% against an average of 46.5% outside
+the macros (floorplan check).

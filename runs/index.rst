@@ -41,6 +41,18 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
 29    tree of run 28's        n/a          n/a        n/a         n/a       n/a         n/a         closure.rst
       placement, farther
       half split (probe)
+30    tree with the row-gap   +2.7 ps      0          +11.8 ps    n/a       n/a         n/a         closure.rst
+      band through the hot
+      spot, global route of
+      the tree
+31    run 30 with SRAM clock  +3.1 ps      0          +12.8 ps    n/a       n/a         n/a         closure.rst
+      buffers beside their
+      feed's driver
+32    run 30 with SRAM clock  +2.4 ps      0          +12.1 ps    n/a       n/a         n/a         closure.rst
+      feeds within 20 um and
+      farther-half split,
+      global route of the
+      tree
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================
 
 Runs after detailed routing (extracted wires):
