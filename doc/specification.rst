@@ -542,7 +542,8 @@ higher than the average outside the macros (about 45%), with twice the M5 to
 M7 strap density above them. The region spans the east region and is split
 by an 8 um band that carries the bank array's row gap across it, so that the
 clock tree's branches can run in that band (section 12); the two boxes hold
-the area that the average density needs. Their highest-current cells are
+the area that the average density needs. The band is blocked during global
+placement, so that logic does not pack into it, and opened for the tree. Their highest-current cells are
 spread over the region rather than packed at its centre. A load spread along a strap fed from
 both ends drops half as much as the same load at its middle ("IR-drop aware
 cell placement", section on a one-dimensional model of a power strap). That

@@ -643,3 +643,45 @@ Run 28's column here is its tree stage rerun in this session at 6 threads
 (its clock figures equal the build's). The hot spot's density on the
 chained database of run 32 is 43.7% against an average of 46.5% outside
 the macros (floorplan check).
+
+Run 33 is one ``make signoff`` in a fresh clone of 813179a with an empty
+build folder, at 8 threads. Its tree stage equalled run 32's figures. The
+global-route stage ended with no overflow and, after its repair, +66.7 ps
+of setup at SS (+30.7 ps on the scaled wires) and +12.1 ps of hold at FF;
+the flow's core spread at SS read 48.1 ps. The detailed router did not
+converge, and the run was stopped in its fourth pass, after 1 h 55 min of
+the route stage:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 34728 violations.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 100% with 14343 violations.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 100% with 13759 violations.
+
+The cause is the band. Open during global placement, it drew the cells that
+talk to both boxes of the hot spot, and cell density in 5 um bins (openroad
+session on the detailed placement, not committed) read:
+
+==============================  =============  =============  =============
+Cell density, 5 um bins         run 28         run 33         run 34
+==============================  =============  =============  =============
+bins over 90%                   0              11             0
+bins over 80%                   4              18             0
+densest bin                     89%            97%, in the    70%
+                                               band
+==============================  =============  =============  =============
+
+Run 34 blocks the band during global placement and removes the blockage
+with the fence, before legalization, so that tree and repair buffers can
+still stand in it. Its tree stage (placement estimate, SS) read earliest,
+mean and latest 257.9, 290.2 and 320.5 ps, spread 62.6 ps: the band still
+holds the tree buffers, but the cells around it moved, and the earliest
+registers are now bank 6's ``result_row`` flops. The tree stage's own
+figures after its repair were -14.6 ps of setup at SS (TNS -64.5 ps) and -9.4 ps of hold
+at FF, both left to the later stages' repair. Whether this placement
+routes clean, and its routed clock figures, need a full build, which did
+not fit in the time left for this record; the fifth attempt is therefore
+not yet judged, and release 1.1 stays the release.

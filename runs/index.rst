@@ -53,6 +53,13 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
       farther-half split,
       global route of the
       tree
+33    make signoff of         +66.7 ps     0          +12.1 ps    0         13,759      14,703      closure.rst
+      813179a, stopped in     (global                                       after
+      detailed route          route)                                        three
+                                                                            passes
+34    run 32 with the band    -14.6 ps     -64.5 ps   -9.4 ps     n/a       n/a         14,342      closure.rst
+      blocked during global
+      placement, tree stage
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================
 
 Runs after detailed routing (extracted wires):

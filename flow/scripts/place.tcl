@@ -228,7 +228,17 @@ puts [format "Place: hot spot %d cells, %.1f um2, region (%.2f %.2f) (%.2f %.2f)
 # Global placement
 # ------------------------------------------------------------------------------
 
+# The band is kept free of cells during global placement. Left open, it drew
+# the cells that talk to both boxes and was packed at 92 to 101% in 5 um bins
+# along its length (build of 813179a, against at most 89% anywhere in the
+# build of 29ab5cc); the detailed router then still had 13,759 violations
+# after its third pass, and that run was stopped. The blockage is removed
+# with the fence, so that tree and repair buffers can stand in the band.
+set band_blockage [odb::dbBlockage_create $block [dbu $east_left] [dbu $band_bottom] [dbu $east_right] [dbu $band_top]]
+
 global_placement -timing_driven -density $target_density -skip_io
+
+odb::dbBlockage_destroy $band_blockage
 
 # The fence has served. Repair buffers join no group, so its members are
 # released and the region left open before they are placed, rather than

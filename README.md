@@ -8,7 +8,7 @@ The picture shows the placement of the routed block of release 1.1 (build of 29a
 
 ## Status
 
-Release 1.1 is commit 9e04dd4, and it is **not signed off**: `signoff run signoff/rbt.toml --release` on its build ends SIGNOFF PASS (29 checks pass; frozen, antenna, rebuilt, levels and faults have nothing to judge), but the project's own clock_tree check misses, and the design is signed off only when both pass. The build is one `make signoff` in a fresh clone of 29ab5cc with an empty build folder, at 8 threads; the commits after it change only checks, documents, runs/signoff.csv and the pending list, none of them a stage input. That `make signoff` ended with sign-off's SIGNOFF PASS and the clock_tree miss, so its exit status was 2. runs/signoff.csv was written by the `--record` run of the same build. Figures below come from the release run and from the own checks of that `make signoff` (runs/closure.rst, section 11).
+Release 1.1 is commit 9e04dd4, and it is **not signed off**: `signoff run signoff/rbt.toml --release` on its build ends SIGNOFF PASS (29 checks pass; frozen, antenna, rebuilt, levels and faults have nothing to judge), but the project's own clock_tree check misses, and the design is signed off only when both pass. The build is one `make signoff` in a fresh clone of 29ab5cc with an empty build folder, at 8 threads; the commits between it and 9e04dd4 change only checks, documents, runs/signoff.csv and the pending list, none of them a stage input. From 813179a on, commits change the placement and tree stages (the fifth clock-tree attempt below), and the head has not been built to GDS: the figures below are release 1.1's, not the head's. That `make signoff` ended with sign-off's SIGNOFF PASS and the clock_tree miss, so its exit status was 2. runs/signoff.csv was written by the `--record` run of the same build. Figures below come from the release run and from the own checks of that `make signoff` (runs/closure.rst, section 11).
 
 One own check is open: `scripts/checks/clock_tree` misses its latest-arrival and spread rules after four attempts (signoff/pending), so the release goes ahead from this routed database, the best one at hand. Release 1.0 (commit a20a632) is superseded. Its release run also ended SIGNOFF PASS with the same clock_tree miss (latest 370 ps, spread 100 ps), and its build scanned the synchronizers' first stages against the specification's section 7.3.
 
@@ -34,7 +34,7 @@ One own check is open: `scripts/checks/clock_tree` misses its latest-arrival and
 | virus to workload standard-cell power | at least 1.20 | 1.497 | `scripts/checks/power_ratio`, build of 29ab5cc |
 
 Open and known:
-- The clock_tree check's latest-arrival rule (372 ps against 350) and spread rule (116, 99 and 91 ps against 80) stay missed after four attempts. The latest registers sit behind a level-5 buffer in the south strip that drives 23 leaf buffers up to 60 um into the hot spot, which spans the east region and keeps tree buffers above the leaf level out; the earliest pin is bank 5's SRAM clock. The best figure was that of release 1.0 (latest 370 ps, spread 100, 88 and 82 ps). The split of moved tree buffers (the fourth attempt) left that buffer whole; a probe that splits off the farther half reached a 71 ps spread at the placement estimate, which the routed wires would widen by about 35 ps (runs/closure.rst, section 11).
+- The clock_tree check's latest-arrival rule (372 ps against 350) and spread rule (116, 99 and 91 ps against 80) are missed in release 1.1, after four attempts. The latest registers sat behind tree buffers in the south strip that drove leaf buffers up to 60 um into the hot spot, which spanned the east region and keeps tree buffers above the leaf level out; the earliest pin was bank 5's SRAM clock. The best routed figure is still that of release 1.0 (latest 370 ps, spread 100, 88 and 82 ps). A fifth attempt is committed but not yet built to the end: the row gap runs on through the hot spot as a band where tree buffers may stand, and each SRAM clock buffer is fed from a leaf net within 20 um. On trials of the tree stage it read 272.9/299.1/335.2 ps (earliest/mean/latest, spread 62.3) at SS on a global route, against 264.0/309.8/367.9 (spread 103.9) for release 1.1's tree. Its first full build (commit 813179a) packed logic into the band and was stopped in detailed routing with 13,759 violations; the band is now blocked during global placement (runs/closure.rst, section 12). A clean `make signoff` of the current head has not been run.
 - The LEF abstract obstructs M1 to M9 (the block's M8 and M9 mesh), and the Liberty models carry no OCV and only the latest clock-to-output arc (runs/views.rst).
 - Sign-off adds the specification's macro budget to each fakeram's own Liberty power (56.4 mW of macros against the specification's 27.2 mW), the more severe reading; the IR figure is met with it. The M7 straps over the hot spot stand at the core's pitch, not doubled as the specification's power section plans; IR is met without them.
 
