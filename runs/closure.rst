@@ -679,7 +679,15 @@ with the fence, before legalization, so that tree and repair buffers can
 still stand in it. Its tree stage (placement estimate, SS) read earliest,
 mean and latest 257.9, 290.2 and 320.5 ps, spread 62.6 ps: the band still
 holds the tree buffers, but the cells around it moved, and the earliest
-registers are now bank 6's ``result_row`` flops. The tree stage's own
+registers are now bank 6's ``result_row`` flops. On a global route of its
+tree database it read 266.7, 300.8 and 344.5 ps, spread 77.8 ps: within
+both limits, but by 5.5 and 2.2 ps only. The latest pins are bank 2's SRAM
+clock (344.5 ps) and bank 6's ``written_row_q`` and ``sram_wd_q`` flops
+(up to 340.9 ps), behind ``clkbuf_5_7_0_core_clk`` in the bank array's row
+gap at (58.9, 65.6) um, whose 157 registers spread from 299.6 to 340.9 ps.
+In release 1.1 the routed latest arrival was 4 ps and the spread 12 ps
+above the global route's, so this tree would likely miss the spread rule
+once routed; that group is where to look next. The tree stage's own
 figures after its repair were -14.6 ps of setup at SS (TNS -64.5 ps) and -9.4 ps of hold
 at FF, both left to the later stages' repair. Whether this placement
 routes clean, and its routed clock figures, need a full build, which did

@@ -59,7 +59,9 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
                                                                             passes
 34    run 32 with the band    -14.6 ps     -64.5 ps   -9.4 ps     n/a       n/a         14,342      closure.rst
       blocked during global
-      placement, tree stage
+      placement, tree stage,
+      global route of the
+      tree
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================
 
 Runs after detailed routing (extracted wires):

@@ -34,7 +34,7 @@ One own check is open: `scripts/checks/clock_tree` misses its latest-arrival and
 | virus to workload standard-cell power | at least 1.20 | 1.497 | `scripts/checks/power_ratio`, build of 29ab5cc |
 
 Open and known:
-- The clock_tree check's latest-arrival rule (372 ps against 350) and spread rule (116, 99 and 91 ps against 80) are missed in release 1.1, after four attempts. The latest registers sat behind tree buffers in the south strip that drove leaf buffers up to 60 um into the hot spot, which spanned the east region and keeps tree buffers above the leaf level out; the earliest pin was bank 5's SRAM clock. The best routed figure is still that of release 1.0 (latest 370 ps, spread 100, 88 and 82 ps). A fifth attempt is committed but not yet built to the end: the row gap runs on through the hot spot as a band where tree buffers may stand, and each SRAM clock buffer is fed from a leaf net within 20 um. On trials of the tree stage it read 272.9/299.1/335.2 ps (earliest/mean/latest, spread 62.3) at SS on a global route, against 264.0/309.8/367.9 (spread 103.9) for release 1.1's tree. Its first full build (commit 813179a) packed logic into the band and was stopped in detailed routing with 13,759 violations; the band is now blocked during global placement (runs/closure.rst, section 12). A clean `make signoff` of the current head has not been run.
+- The clock_tree check's latest-arrival rule (372 ps against 350) and spread rule (116, 99 and 91 ps against 80) are missed in release 1.1, after four attempts. The latest registers sat behind tree buffers in the south strip that drove leaf buffers up to 60 um into the hot spot, which spanned the east region and keeps tree buffers above the leaf level out; the earliest pin was bank 5's SRAM clock. The best routed figure is still that of release 1.0 (latest 370 ps, spread 100, 88 and 82 ps). A fifth attempt is committed but not yet built to the end: the row gap runs on through the hot spot as a band where tree buffers may stand, and each SRAM clock buffer is fed from a leaf net within 20 um. On trials of the tree stage it read 272.9/299.1/335.2 ps (earliest/mean/latest, spread 62.3) at SS on a global route, against 264.0/309.8/367.9 (spread 103.9) for release 1.1's tree. Its first full build (commit 813179a) packed logic into the band and was stopped in detailed routing with 13,759 violations; the band is now blocked during global placement, and that tree read 266.7/300.8/344.5 ps (spread 77.8) on a global route, inside both limits by only 5.5 and 2.2 ps, so it would likely miss the spread once routed (runs/closure.rst, section 12). A clean `make signoff` of the current head has not been run.
 - The LEF abstract obstructs M1 to M9 (the block's M8 and M9 mesh), and the Liberty models carry no OCV and only the latest clock-to-output arc (runs/views.rst).
 - Sign-off adds the specification's macro budget to each fakeram's own Liberty power (56.4 mW of macros against the specification's 27.2 mW), the more severe reading; the IR figure is met with it. The M7 straps over the hot spot stand at the core's pitch, not doubled as the specification's power section plans; IR is met without them.
 
