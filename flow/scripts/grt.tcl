@@ -61,6 +61,90 @@ estimate_parasitics -global_routing
 report_stage grt_routed [list overflow $first_overflow]
 
 # ------------------------------------------------------------------------------
+# Early clock drivers on the global route
+# ------------------------------------------------------------------------------
+
+# The tree stage delays its early local drivers on the placement estimate,
+# which reads the tree's wires in the bank array's row gap too kindly. On a
+# global route of the tree of 8eefe2f, the group behind clkbuf_5_7_0 (in that
+# gap) came 48 ps later than on the estimate and other groups 9 to 24 ps, so
+# the registers spread over 74 ps (266.7 to 340.9 ps at SS) where the
+# estimate read 62.6. Moving that buffer to its leaves put the long wire on
+# the level above, which the global route made later still (411 ps). The
+# late side is the congested gap's wiring, so the early side is brought up
+# to it here, on the routed wires: each local driver whose registers see the
+# core clock more than 10 ps before the mean gets a BUFx2 (about 17 ps at
+# SS) in front of it, in up to two rounds, each routed incrementally.
+proc local_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name] || [string match *_group_* [$inst getName]]} {
+      lappend drivers $inst
+    }
+  }
+  return $drivers
+}
+proc load_pins {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set routed_delays 0
+lassign [clock_arrivals core_clk slow] mean earliest latest
+puts [format "GRT: core clock at SS on the global route: mean %.1f, earliest %.1f, latest %.1f, spread %.1f ps" \
+  $mean $earliest $latest [expr {$latest - $earliest}]]
+set clock_figures [list core_earliest_grt_ps $earliest core_latest_grt_ps $latest]
+for {set round 0} {$round < 2} {incr round} {
+  set early {}
+  foreach driver [local_drivers] {
+    set output [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
+    set times {}
+    foreach iterm [load_pins [[$driver findITerm $output] getNet]] {
+      set pin [get_pins -of_objects [sta::find_instance [[$iterm getInst] getName]] -filter "name==[[$iterm getMTerm] getName]"]
+      set time [clock_pin_arrival $pin core_clk slow]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {[llength $times] && [tcl::mathop::+ {*}$times] / [llength $times] < $mean - 10.0} {
+      lappend early $driver
+    }
+  }
+  if {![llength $early]} break
+  global_route -start_incremental
+  foreach driver $early {
+    set input [$driver findITerm [expr {[$driver findITerm GCLK] ne "NULL" ? "CLK" : "A"}]]
+    set feed [$input getNet]
+    set buffer [odb::dbInst_create $block $delay_master routed_clock_delay_$routed_delays]
+    set net [odb::dbNet_create $block routed_clock_delay_$routed_delays]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    incr routed_delays
+  }
+  detailed_placement
+  tee -file $reports/grt_congestion.rpt -append [list \
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_overflow.rpt -verbose]
+  estimate_parasitics -global_routing
+  lassign [clock_arrivals core_clk slow] mean earliest latest
+  puts [format "GRT: round %d, %d drivers delayed; mean %.1f, earliest %.1f, latest %.1f, spread %.1f ps" \
+    $round [llength $early] $mean $earliest $latest [expr {$latest - $earliest}]]
+}
+lappend clock_figures routed_clock_delays $routed_delays core_earliest_balanced_ps $earliest core_latest_balanced_ps $latest
+
+# ------------------------------------------------------------------------------
 # Repair with routed parasitics
 # ------------------------------------------------------------------------------
 
@@ -178,7 +262,7 @@ set scaled_wns [sta::worst_slack -max -scene slow]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $reports/grt_setup_scaled.rpt
 set_signal_rc 1.0 1.0
 estimate_parasitics -global_routing
-report_stage grt [list overflow $overflow antenna_nets $antenna_nets setup_wns_slow_scaled_ps $scaled_wns]
+report_stage grt [concat [list overflow $overflow antenna_nets $antenna_nets setup_wns_slow_scaled_ps $scaled_wns] $clock_figures]
 
 save_stage grt
 if {$overflow ne "0"} {
