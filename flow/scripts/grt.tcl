@@ -137,6 +137,11 @@ for {set round 0} {$round < 2} {incr round} {
   detailed_placement
   tee -file $reports/grt_congestion.rpt -append [list \
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_overflow.rpt -verbose]
+  # These edits were made outside the resizer, so the estimator still holds
+  # their nets as changed, and the next repair stops on EST-0104 (first run
+  # of this stage). The global-route estimate keeps that list; the placement
+  # estimate clears it.
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   lassign [clock_arrivals core_clk slow] mean earliest latest
   puts [format "GRT: round %d, %d drivers delayed; mean %.1f, earliest %.1f, latest %.1f, spread %.1f ps" \
