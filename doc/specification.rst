@@ -572,6 +572,17 @@ driver is more than 20 um away, from the nearest leaf net of the core tree.
 A longer feed wire loads its leaf buffer and makes the macro the latest pin
 of the tree. The fabric clock tree serves only the north strip.
 
+The tree is balanced twice. The tree stage puts a BUFx2 in front of each
+local driver (clock gate or register group buffer) whose registers see the
+clock more than 15 ps before the mean on the placement estimate. That
+estimate reads the tree's wires in the bank array's row gap too kindly: the
+gap is the only way between the bank rows, and its clock wires take detours
+on the global route, which made one group there 48 ps later than estimated.
+The global-route stage therefore balances once more on the routed wires,
+before its timing repair: a BUFx2 in front of each local driver whose
+registers are more than 10 ps early, in up to two rounds, each routed
+incrementally.
+
 In shift mode one clock drives both ports, and the fabric tree's insertion is
 about 100 ps below the core tree's. The bridge's crossings and the fabric
 outputs then miss hold by up to 90 ps in that mode, although the functional

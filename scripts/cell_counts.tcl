@@ -72,6 +72,7 @@ set patterns {
   clock_tree   {^sram_clock_[0-9]+$}               "SRAM clock buffers (cts.tcl)"
   clock_tree   {^(core|fabric)_clk_root$}          "root buffers (cts.tcl)"
   clock_tree   {^clock_delay_[0-9]+$}              "early-driver delays (cts.tcl)"
+  clock_tree   {^routed_clock_delay_[0-9]+$}       "early-driver delays on the global route (grt.tcl)"
   clock_tree   {^fabric_clk_delay_[0-9]+$}         "fabric tree delays (cts.tcl)"
   hold         {^hold[0-9]+$}                      "repair_timing -hold (cts, shift_hold, grt)"
   hold         {^hold_mend_[0-9]+$}                "endpoint mending (hold.tcl)"

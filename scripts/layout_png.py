@@ -128,7 +128,7 @@ def short_name(instance):
 # Cell classes by the names and masters the flow gives
 # ------------------------------------------------------------------------------
 
-CLOCK = re.compile(r"^(clkbuf_|clkload\d|(core|fabric)_clk_(group_\d+|root)$|sram_clock_\d|clock_delay_\d)|_part\d+$")
+CLOCK = re.compile(r"^(clkbuf_|clkload\d|(core|fabric)_clk_(group_\d+|root)$|sram_clock_\d|(routed_)?clock_delay_\d)|_part\d+$")
 HOLD = re.compile(r"^hold(_mend_)?\d+$")
 REPAIR = re.compile(r"^(input|output|wire|load_slew|max_cap|max_length|split|rebuffer|clone|gate_clone)\d+$")
 
