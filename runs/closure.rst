@@ -693,3 +693,65 @@ at FF, both left to the later stages' repair. Whether this placement
 routes clean, and its routed clock figures, need a full build, which did
 not fit in the time left for this record; the fifth attempt is therefore
 not yet judged, and release 1.1 stays the release.
+
+13. Early clock drivers balanced on the global route (sixth attempt)
+---------------------------------------------------------------------
+
+Run 35 is a trial of the tree stage on run 34's placement, with the same
+uncommitted openroad session as section 12 reading it. Where more than
+half of a last-level tree buffer's leaf buffers stood over 30 um away, the
+buffer was moved to the legal point nearest to their median, with its dummy
+loads. The subtree read with the same session showed why
+``clkbuf_5_7_0_core_clk`` was late in run 34: it stood at (58.9, 65.6) um
+in the bank array's row gap with all nine leaf buffers 27 to 53 um east of
+it and its dummy load 31 um south; its net took 238 um on the global route,
+and its leaves' inputs came 46 ps after its output there, against 14 ps on
+the placement estimate. Five buffers moved (``clkbuf_5_6_0``, ``5_7_0``,
+``5_10_0``, ``5_12_0`` and ``5_13_0``). On the placement estimate the
+registers then read 272.1, 290.5 and 313.3 ps (earliest, mean, latest;
+spread 41.3 ps), but on a global route 273.4, 306.9 and 411.4 ps (spread
+138.0 ps): the long wires now hung on the level above
+(``clknet_3_1_0_core_clk``, which also feeds ``clkbuf_5_4_0`` and
+``5_5_0``), in the same congested gap, and every group behind it came 30 to
+70 ps later. The change was not committed. The late side is the gap's
+wiring, which the placement estimate does not see.
+
+Run 36 is one ``make signoff`` of ebac08a (run 34's placement and tree) in
+a fresh clone with an empty build folder, at 8 threads. Its grt stage ended
+with no overflow, +63.9 ps of setup at SS (+30.2 ps on the scaled wires) and
++10.9 ps of hold at FF, and the flow's core spread at SS read 73.1 ps. It
+was stopped in the route stage's pin access, to give the machine to run 38.
+
+The fix. The tree stage's early-driver rounds work on the placement
+estimate. The grt stage now runs them once more on the global route's
+wires, after its first route and before its repair: each local driver (a
+clock gate or a register group's buffer) whose registers see the core clock
+more than 10 ps before the mean gets a BUFx2 in front of it, about 17 ps at
+SS, in up to two rounds, each routed incrementally. A driver 10 ps early
+then ends at most about 7 ps late, so no driver passes the latest group.
+The first run of the stage stopped in its first repair on EST-0104: the
+edits were made in odb, so the estimator kept their nets on its list of
+changed nets, which the global-route estimate does not clear and the
+placement estimate does. Each round now ends with a placement estimate
+before the global-route one.
+
+Run 37 is that grt stage on run 36's tree database, at 6 threads, in a
+clone that took run 36's earlier stages (their hashes and databases are
+identical to run 38's). Arrivals at SS are the flow's own figures (the
+midpoint of the early and late arrival, no derate, registers only), so
+they read lower than the figures above with the 5% late derate:
+
+=======================  =========  =========  =========  =========
+SS, ps, global route     earliest   mean       latest     spread
+=======================  =========  =========  =========  =========
+before the rounds        262.5      287.6      333.2      70.7
+round 0 (302 drivers)    274.3      291.3      333.2      58.9
+round 1 (168 drivers)    278.0      293.9      333.2      55.2
+=======================  =========  =========  =========  =========
+
+The rounds added 470 BUFx2 and did not move the latest group, as intended.
+The stage then ended with no overflow, +65.8 ps of setup at SS (+30.5 ps on
+the scaled wires) and +9.9 ps of hold at FF after its repair, against
++63.9, +30.2 and +10.9 ps in run 36 without the rounds; its standard cells
+rose from 57,757 to 58,338 and the flow's core spread at SS after the
+repair read 62.5 ps against 73.1 ps in run 36.

@@ -62,6 +62,19 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
       placement, tree stage,
       global route of the
       tree
+35    run 34's tree with      -5.6 ps      -18.8 ps   +0.7 ps     n/a       n/a         14,320      closure.rst
+      last-level buffers
+      moved to their leaves
+      (trial, not kept)
+36    make signoff of         +63.9 ps     0          +10.9 ps    0         n/a         14,751      closure.rst
+      ebac08a, stopped in     (+30.2 ps
+      the route stage's pin   scaled)
+      access
+37    grt stage of run 36's   +65.8 ps     0          +9.9 ps     0         n/a         14,793      closure.rst
+      tree with early         (+30.5 ps
+      drivers balanced on     scaled)
+      the global route, 6
+      threads
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================
 
 Runs after detailed routing (extracted wires):
