@@ -755,3 +755,45 @@ the scaled wires) and +9.9 ps of hold at FF after its repair, against
 +63.9, +30.2 and +10.9 ps in run 36 without the rounds; its standard cells
 rose from 57,757 to 58,338 and the flow's core spread at SS after the
 repair read 62.5 ps against 73.1 ps in run 36.
+
+Run 38 is one ``make signoff`` of cc8c6e6 in a fresh clone with an empty
+build folder, at 8 threads, started at 04:45 UTC. Its stages up to
+shift_hold have the same hashes as run 36's, and its grt stage gave run
+37's figures to the last digit (6 and 8 threads agree). The detailed router
+converged where run 33's did not:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 28532 violations.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 100% with 8447 violations.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 100% with 7298 violations.
+   ...
+       Completing 100% with 0 violations.
+
+The route stage (its own extraction) ended with +10.39 ps of setup at SS,
++7.02 ps of hold at FF, no router violation, no antenna net and 58,338
+standard cells; the flow's core spread read 60.0 ps at SS and 48.7 ps at
+FF. The own clock_tree check, run by hand on that route database
+(``scripts/checks/clock_tree --db build/stages/route.odb``, rcx extraction
+at each corner, since no sign-off SPEF existed yet), passes at every corner
+for the first time:
+
+.. code-block:: text
+
+   corner     pins  earliest ps   mean ps  latest ps   skew ps     SRAM clk ps  parasitics
+   SS         9462        269.3     301.6      341.7      72.4      269 to 342  extracted with rcx_patterns.rules
+   TT         9462        198.7     227.2      263.5      64.8      199 to 264  extracted with rcx_patterns.rules
+   FF         9462        158.4     185.0      218.7      60.3      158 to 219  extracted with rcx_patterns.rules
+   PASS clock_tree: insertion earliest/mean/latest and skew (ps) SS 269/302/342/72, TT 199/227/264/65, FF 158/185/219/60; limits 350 and 80; extracted with rcx_patterns.rules; build/stages/route.odb
+
+Both the earliest and the latest pin are now SRAM clocks (banks 0 and 2),
+and the margins are 8.3 ps on the latest arrival and 7.6 ps on the spread
+at SS. This is the route stage's database, not the final one: the ECO
+rounds, the swap stage, the final stage, the views, the sign-off run and
+the own checks of this ``make signoff`` were still running when this record
+was written (its functional ECO round had sized 37 cells and was routing
+them), and the record and release runs have not been made. Release 1.1
+therefore stays the release until that build ends and its sign-off is read.

@@ -124,4 +124,8 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
 28    release 1.1: clean      +6.7 ps      0          +5.2 ps     0         0 router,   8,609 of    closure.rst,
       build of 29ab5cc,                               (both                 deck pass   cells       signoff.csv
       SIGNOFF PASS                                    modes, FF)
+38    clean build of          +10.39 ps    0          +7.02 ps    0         0 router    14,793      closure.rst
+      cc8c6e6, route stage;
+      clock_tree passes on
+      its database
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================

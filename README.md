@@ -8,9 +8,9 @@ The picture shows the placement of the routed block of release 1.1 (build of 29a
 
 ## Status
 
-Release 1.1 is commit 9e04dd4, and it is **not signed off**: `signoff run signoff/rbt.toml --release` on its build ends SIGNOFF PASS (29 checks pass; frozen, antenna, rebuilt, levels and faults have nothing to judge), but the project's own clock_tree check misses, and the design is signed off only when both pass. The build is one `make signoff` in a fresh clone of 29ab5cc with an empty build folder, at 8 threads; the commits between it and 9e04dd4 change only checks, documents, runs/signoff.csv and the pending list, none of them a stage input. From 813179a on, commits change the placement and tree stages (the fifth clock-tree attempt below), and the head has not been built to GDS: the figures below are release 1.1's, not the head's. That `make signoff` ended with sign-off's SIGNOFF PASS and the clock_tree miss, so its exit status was 2. runs/signoff.csv was written by the `--record` run of the same build. Figures below come from the release run and from the own checks of that `make signoff` (runs/closure.rst, section 11).
+Release 1.1 is commit 9e04dd4, and it is **not signed off**: `signoff run signoff/rbt.toml --release` on its build ends SIGNOFF PASS (29 checks pass; frozen, antenna, rebuilt, levels and faults have nothing to judge), but the project's own clock_tree check misses, and the design is signed off only when both pass. The build is one `make signoff` in a fresh clone of 29ab5cc with an empty build folder, at 8 threads; the commits between it and 9e04dd4 change only checks, documents, runs/signoff.csv and the pending list, none of them a stage input. From 813179a on, commits change the placement, tree and global-route stages (the fifth and sixth clock-tree attempts below). The head's flow (cc8c6e6 and later, which change only documents and report scripts) has been built in a fresh clone through detailed routing, and the own clock_tree check passes on that route database at every corner; that build's ECO rounds, final stage, views, sign-off run and own checks had not finished when this status was written, so the figures below are release 1.1's except where a row names the build of cc8c6e6. That `make signoff` ended with sign-off's SIGNOFF PASS and the clock_tree miss, so its exit status was 2. runs/signoff.csv was written by the `--record` run of the same build. Figures below come from the release run and from the own checks of that `make signoff` (runs/closure.rst, section 11).
 
-One own check is open: `scripts/checks/clock_tree` misses its latest-arrival and spread rules after four attempts (signoff/pending), so the release goes ahead from this routed database, the best one at hand. Release 1.0 (commit a20a632) is superseded. Its release run also ended SIGNOFF PASS with the same clock_tree miss (latest 370 ps, spread 100 ps), and its build scanned the synchronizers' first stages against the specification's section 7.3.
+One own check is open: `scripts/checks/clock_tree` misses its latest-arrival and spread rules in release 1.1, after four attempts (signoff/pending), so that release went ahead from its routed database. The sixth attempt passes the check on the route database of a clean build of cc8c6e6, but that build has not yet reached its final database, sign-off run and release run. Release 1.0 (commit a20a632) is superseded. Its release run also ended SIGNOFF PASS with the same clock_tree miss (latest 370 ps, spread 100 ps), and its build scanned the synchronizers' first stages against the specification's section 7.3.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
@@ -24,7 +24,7 @@ One own check is open: `scripts/checks/clock_tree` misses its latest-arrival and
 | hold at SS, TT and FF, both modes | at least 0 | +5.2 ps at FF (both modes), +19.4 ps at TT, +22.7 ps at SS | release run, slack |
 | slew, capacitance | at most 0.32 ns, Liberty | met | release run, electrical |
 | port budgets and port-register skew | per interface | met; port skew 25.1 ps | release run, sdc, constrained, clocks |
-| core insertion and skew, every corner | latest at most 350 ps, spread at most 80 ps | latest 372 ps and spread 116 ps at SS, spread 99 ps at TT and 91 ps at FF (5% late derate); missed | `scripts/checks/clock_tree`, build of 29ab5cc |
+| core insertion and skew, every corner | latest at most 350 ps, spread at most 80 ps | release 1.1: latest 372 ps and spread 116 ps at SS, spread 99 ps at TT and 91 ps at FF (5% late derate); missed. Head: latest 341.7 ps and spread 72.4 ps at SS, 64.8 ps at TT, 60.3 ps at FF; passes on the route database, final database not yet judged | `scripts/checks/clock_tree`, build of 29ab5cc; route database of the build of cc8c6e6 (runs/closure.rst, section 13) |
 | full scan in eight balanced chains, 100 MHz shift | 8 chains within one flop | 8 chains of 1,190 and 1,191 flops (9,524), 0 of 20,596 bits wrong | `scripts/checks/scan_shift`, build of 29ab5cc |
 | outline | 1.4 to 1, 52% at start, at most 25,000 um2 | 1.4000, 51.76%, 24,906 um2 | `scripts/checks/outline`, release run goals |
 | signals on M1 to M7, power on M8 and M9 | pass | pass | release run, routing |
@@ -34,7 +34,7 @@ One own check is open: `scripts/checks/clock_tree` misses its latest-arrival and
 | virus to workload standard-cell power | at least 1.20 | 1.497 | `scripts/checks/power_ratio`, build of 29ab5cc |
 
 Open and known:
-- The clock_tree check's latest-arrival rule (372 ps against 350) and spread rule (116, 99 and 91 ps against 80) are missed in release 1.1, after four attempts. The latest registers sat behind tree buffers in the south strip that drove leaf buffers up to 60 um into the hot spot, which spanned the east region and keeps tree buffers above the leaf level out; the earliest pin was bank 5's SRAM clock. The best routed figure is still that of release 1.0 (latest 370 ps, spread 100, 88 and 82 ps). A fifth attempt is committed but not yet built to the end: the row gap runs on through the hot spot as a band where tree buffers may stand, and each SRAM clock buffer is fed from a leaf net within 20 um. On trials of the tree stage it read 272.9/299.1/335.2 ps (earliest/mean/latest, spread 62.3) at SS on a global route, against 264.0/309.8/367.9 (spread 103.9) for release 1.1's tree. Its first full build (commit 813179a) packed logic into the band and was stopped in detailed routing with 13,759 violations; the band is now blocked during global placement, and that tree read 266.7/300.8/344.5 ps (spread 77.8) on a global route, inside both limits by only 5.5 and 2.2 ps, so it would likely miss the spread once routed (runs/closure.rst, section 12). A clean `make signoff` of the current head has not been run.
+- The clock_tree check's latest-arrival rule (372 ps against 350) and spread rule (116, 99 and 91 ps against 80) are missed in release 1.1, after four attempts; the best routed release figure is release 1.0's (latest 370 ps, spread 100, 88 and 82 ps). Two more attempts are committed. The fifth runs the row gap on through the hot spot as a band where tree buffers may stand (blocked during global placement, so that logic does not pack into it) and feeds each SRAM clock buffer from a leaf net within 20 um. The sixth balances the early local clock drivers once more in the global-route stage, on the routed wires: the tree's wires in the bank array's row gap take detours that the placement estimate does not see, which made one group 48 ps later than estimated. A clean build of cc8c6e6 routed with no violation (+10.39 ps setup at SS, +7.02 ps hold at FF at the route stage), and on its route database the check passes at every corner: latest 341.7 ps, spread 72.4 ps at SS, 64.8 at TT and 60.3 at FF, with margins of 8.3 and 7.6 ps (runs/closure.rst, section 13). The item stays open in signoff/pending until the full `make signoff` of that flow ends with the check passing on the final database and the sign-off run is read.
 - The LEF abstract obstructs M1 to M9 (the block's M8 and M9 mesh), and the Liberty models carry no OCV and only the latest clock-to-output arc (runs/views.rst).
 - Sign-off adds the specification's macro budget to each fakeram's own Liberty power (56.4 mW of macros against the specification's 27.2 mW), the more severe reading; the IR figure is met with it. The M7 straps over the hot spot stand at the core's pitch, not doubled as the specification's power section plans; IR is met without them.
 
