@@ -797,3 +797,22 @@ the own checks of this ``make signoff`` were still running when this record
 was written (its functional ECO round had sized 37 cells and was routing
 them), and the record and release runs have not been made. Release 1.1
 therefore stays the release until that build ends and its sign-off is read.
+
+The functional ECO round of run 38 sized 37 cells and removed the wires of
+the 90 nets that they touch. Its detailed route then stopped twice on
+DRT-1231, each time on a scan-enable pin that the round had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_msg.l2_queue_q\[132\]$_DFFE_PP_/SE does not have access point
+   ECO: DRT-1231 on 1 nets, their wires removed, route again
+   [ERROR DRT-1231] Pin u_scoreboard.target_q\[106\]$_SDFFCE_PP0P_/SE does not have access point
+   ECO: DRT-1231 on 1 nets, their wires removed, route again
+
+The net so removed is the scan enable, which reaches every scan flop, so
+each retry routes that whole net again, about 20 minutes an attempt, and the
+round allows four. The third attempt was running when this record was
+written, so whether the round ends clean is not known. Clearing only the
+stuck pin's own branch, or the neighbours that block its access, would cost
+far less; that is the next change to the ECO stage, and it has not been
+tried.

@@ -34,7 +34,7 @@ One own check is open: `scripts/checks/clock_tree` misses its latest-arrival and
 | virus to workload standard-cell power | at least 1.20 | 1.497 | `scripts/checks/power_ratio`, build of 29ab5cc |
 
 Open and known:
-- The clock_tree check's latest-arrival rule (372 ps against 350) and spread rule (116, 99 and 91 ps against 80) are missed in release 1.1, after four attempts; the best routed release figure is release 1.0's (latest 370 ps, spread 100, 88 and 82 ps). Two more attempts are committed. The fifth runs the row gap on through the hot spot as a band where tree buffers may stand (blocked during global placement, so that logic does not pack into it) and feeds each SRAM clock buffer from a leaf net within 20 um. The sixth balances the early local clock drivers once more in the global-route stage, on the routed wires: the tree's wires in the bank array's row gap take detours that the placement estimate does not see, which made one group 48 ps later than estimated. A clean build of cc8c6e6 routed with no violation (+10.39 ps setup at SS, +7.02 ps hold at FF at the route stage), and on its route database the check passes at every corner: latest 341.7 ps, spread 72.4 ps at SS, 64.8 at TT and 60.3 at FF, with margins of 8.3 and 7.6 ps (runs/closure.rst, section 13). The item stays open in signoff/pending until the full `make signoff` of that flow ends with the check passing on the final database and the sign-off run is read.
+- The clock_tree check's latest-arrival rule (372 ps against 350) and spread rule (116, 99 and 91 ps against 80) are missed in release 1.1, after four attempts; the best routed release figure is release 1.0's (latest 370 ps, spread 100, 88 and 82 ps). Two more attempts are committed. The fifth runs the row gap on through the hot spot as a band where tree buffers may stand (blocked during global placement, so that logic does not pack into it) and feeds each SRAM clock buffer from a leaf net within 20 um. The sixth balances the early local clock drivers once more in the global-route stage, on the routed wires: the tree's wires in the bank array's row gap take detours that the placement estimate does not see, which made one group 48 ps later than estimated. A clean build of cc8c6e6 routed with no violation (+10.39 ps setup at SS, +7.02 ps hold at FF at the route stage), and on its route database the check passes at every corner: latest 341.7 ps, spread 72.4 ps at SS, 64.8 at TT and 60.3 at FF, with margins of 8.3 and 7.6 ps (runs/closure.rst, section 13). That build's functional ECO round then stopped twice on DRT-1231 at scan-enable pins, and each retry reroutes the whole scan-enable net (about 20 minutes); it had not ended when this status was written. The item stays open in signoff/pending until the full `make signoff` of that flow ends with the check passing on the final database and the sign-off run is read.
 - The LEF abstract obstructs M1 to M9 (the block's M8 and M9 mesh), and the Liberty models carry no OCV and only the latest clock-to-output arc (runs/views.rst).
 - Sign-off adds the specification's macro budget to each fakeram's own Liberty power (56.4 mW of macros against the specification's 27.2 mW), the more severe reading; the IR figure is met with it. The M7 straps over the hot spot stand at the core's pitch, not doubled as the specification's power section plans; IR is met without them.
 
