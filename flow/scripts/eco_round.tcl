@@ -320,6 +320,143 @@ set touched [lsort -unique $touched]
 puts "ECO: wires of [destroy_wires $touched] of [llength $touched] touched nets removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_output}_overflow.rpt -verbose
 
+# A routed net whose wire ends on a pin's M2 shape exactly on the edge of a
+# detailed-route worker tile stops the router on that pin (DRT-1231, "does
+# not have access point") when the tile on the other side of the edge holds
+# none of the pin's access points. On a routed database the first
+# iteration's workers take up the existing wires, and a worker takes in
+# every pin that a truncated wire end or a via in its tile touches, but
+# only the access points that lie in its tile. The full route leaves such
+# ends where its own first iteration split a net at a tile edge. The first
+# iteration's tiles are seven global-routing cells square from the die's
+# origin. On the route database of the build of cc8c6e6 this test named
+# three scan-enable pins of SDFHx1 flops, the very three on which that
+# build's functional round stopped in turn; each retry then took 15 to 20
+# minutes.
+
+# Wire points of a net as {layer x y}: segment ends without extension (the
+# router's truncated ends on pins) and vias on both of their layers
+proc wire_pin_points {net} {
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layer ""
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      set last [$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y extension
+      set last [list $x $y]
+      if {$extension == 0} {
+        lappend points [list $layer $x $y]
+      }
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lappend points [list [[$via getBottomLayer] getName] {*}$last] \
+        [list [[$via getTopLayer] getName] {*}$last]
+      set layer [[$decoder getLayer] getName]
+    }
+  }
+  return $points
+}
+
+# Tiles whose closed range holds a coordinate
+proc tiles_holding {edges value} {
+  set found {}
+  for {set k 0} {$k < [llength $edges] - 1} {incr k} {
+    if {$value >= [lindex $edges $k] && $value <= [lindex $edges [expr {$k + 1}]]} {
+      lappend found $k
+    }
+  }
+  return $found
+}
+
+proc tile_edges {lines size last} {
+  set edges {}
+  for {set i 0} {$i < [llength $lines]} {incr i $size} {
+    lappend edges [lindex $lines $i]
+  }
+  if {[lindex $edges end] != $last} {
+    lappend edges $last
+  }
+  return $edges
+}
+
+# Nets with a wire end or via on a pin's M2 shape on a tile edge, where a
+# tile holding that point holds none of the pin's preferred access points.
+# Only M2 shapes are reached away from an access point: no signal runs on
+# M1, so M1 shapes are reached by vias at access points.
+proc tile_edge_pin_nets {size} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set die [$block getDieArea]
+  set xs [tile_edges [$grid getGridX] $size [$die xMax]]
+  set ys [tile_edges [$grid getGridY] $size [$die yMax]]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set points ""
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      # A pin inside one tile has its access points in that tile.
+      if {[llength [tiles_holding $xs [$box xMin]]] == 1
+          && [tiles_holding $xs [$box xMin]] eq [tiles_holding $xs [$box xMax]]
+          && [llength [tiles_holding $ys [$box yMin]]] == 1
+          && [tiles_holding $ys [$box yMin]] eq [tiles_holding $ys [$box yMax]]} continue
+      if {$points eq ""} {
+        set points [wire_pin_points $net]
+      }
+      # Access points are held relative to the instance's lower-left corner.
+      lassign [[$iterm getInst] getLocation] origin_x origin_y
+      set access {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lassign [$point getPoint] x y
+        lappend access [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]]
+      }
+      set stuck 0
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] ne "M2"} continue
+        foreach point $points {
+          lassign $point point_layer x y
+          if {$point_layer ne "M2" || $x < [$rect xMin] || $x > [$rect xMax]
+              || $y < [$rect yMin] || $y > [$rect yMax]} continue
+          if {[lsearch -exact $xs $x] < 0 && [lsearch -exact $ys $y] < 0} continue
+          foreach kx [tiles_holding $xs $x] {
+            foreach ky [tiles_holding $ys $y] {
+              set held 0
+              foreach spot $access {
+                lassign $spot ax ay
+                if {$ax >= [lindex $xs $kx] && $ax <= [lindex $xs [expr {$kx + 1}]]
+                    && $ay >= [lindex $ys $ky] && $ay <= [lindex $ys [expr {$ky + 1}]]} {
+                  set held 1
+                  break
+                }
+              }
+              if {!$held} {
+                set stuck 1
+              }
+            }
+          }
+        }
+      }
+      if {$stuck} {
+        puts "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is reached on a worker tile edge away from its access point ([$net getName])"
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+set edge_nets [tile_edge_pin_nets 7]
+puts "ECO: wires of [destroy_wires $edge_nets] nets that reach a pin on a worker tile edge removed"
+
 # The detailed router can stop on a pin without an access point (DRT-1231),
 # on nets that were not touched. Those nets lose their wires too, and the
 # route runs again.
