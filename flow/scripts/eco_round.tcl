@@ -147,6 +147,55 @@ proc size_slew_drivers {passes} {
   return $sized
 }
 
+# A net whose far loads still break the slew limit after its driver has
+# been sized is held back by its wire, not its driver: in the build of
+# 8121b08 a BUFx2 fed ten AND2 inputs, six of them in a cluster 14 to 30 um
+# west of it, and the farthest read 446 ps at SS on the route stage's wires with a
+# BUFx2, 354 with a BUFx5, 324 with a BUFx12f and 317 with a BUFx24, while
+# the driver's own output fell from 276 to 26 ps. Each such net gets one
+# buffer in front of its failing loads, midway between the driver and their
+# centroid, so that each half carries about half the wire.
+proc buffer_slew_loads {} {
+  global reports eco_output
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set loads {}
+  foreach pin_name [slew_violators $reports/${eco_output}_slew_buffer.rpt] {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+    dict lappend loads [get_full_name $net] $pin
+  }
+  set added 0
+  dict for {net_name pins} $loads {
+    set net [get_nets $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "ECO: $net_name has [llength $driver] drivers, left for the check"
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {($driver_x + $sum_x / double([llength $pins])) / 2.0 / $units}]
+    set y [expr {($driver_y + $sum_y / double([llength $pins])) / 2.0 / $units}]
+    incr added
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name slew_repeater_$added -net_name slew_repeater_net_$added
+    puts [format "ECO: repeater %d on %s for %d loads at (%.2f, %.2f) um" \
+      $added $net_name [llength $pins] $x $y]
+  }
+  return $added
+}
+
 proc round_figures {name} {
   global reports
   set figures {}
@@ -242,10 +291,11 @@ mend_hold 3 2
 # in the build of 41ce2f4 while 59 slew misses stayed on the extracted
 # wires, and setup fell from -86.7 to -115.8 ps. Slews and loads are
 # therefore mended on the extracted wires, last, by sizing up the drivers
-# of the failing nets; a setup repair after such a swap stopped on
-# EST-0104.
+# of the failing nets, and then by a repeater in front of the loads that
+# still fail; a setup repair after such a swap stopped on EST-0104.
 if {$eco_mode eq "func"} {
   size_slew_drivers 3
+  buffer_slew_loads
 }
 
 # ------------------------------------------------------------------------------
