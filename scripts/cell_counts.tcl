@@ -79,6 +79,7 @@ set patterns {
   ports        {^(input|output)[0-9]+$}            "buffer_ports (grt.tcl)"
   repair       {^(wire|load_slew|max_cap|max_length|split|rebuffer|clone|gate_clone)[0-9]+$} \
                                                    "repair_design and repair_timing"
+  repair       {^slew_repeater_[0-9]+$}            "slew repeaters (eco_round.tcl)"
   scan         {^scan_lockup$}                     "lockup latch (chains.tcl)"
 }
 

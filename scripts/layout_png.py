@@ -128,9 +128,9 @@ def short_name(instance):
 # Cell classes by the names and masters the flow gives
 # ------------------------------------------------------------------------------
 
-CLOCK = re.compile(r"^(clkbuf_|clkload\d|(core|fabric)_clk_(group_\d+|root)$|sram_clock_\d|(routed_)?clock_delay_\d)|_part\d+$")
+CLOCK = re.compile(r"^(clkbuf_|clkload\d|(core|fabric)_clk_(group_\d+|root|delay_\d+)$|sram_clock_\d|(routed_)?clock_delay_\d)|_part\d+$")
 HOLD = re.compile(r"^hold(_mend_)?\d+$")
-REPAIR = re.compile(r"^(input|output|wire|load_slew|max_cap|max_length|split|rebuffer|clone|gate_clone)\d+$")
+REPAIR = re.compile(r"^((input|output|wire|load_slew|max_cap|max_length|split|rebuffer|clone|gate_clone)\d+|slew_repeater_\d+)$")
 
 
 def cell_class(name, master):
