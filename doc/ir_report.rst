@@ -60,7 +60,7 @@ single feed point per bump would exceed the limit.
 
 .. ir_report.py begin pads
 
-The bump pads and feed points of the build of 29ab5cc are listed below (build/stages/VDD.vsrc, VSS.vsrc and .feeds).
+The bump pads and feed points of the build of 5a2babb are listed below (build/stages/VDD.vsrc, VSS.vsrc and .feeds).
 
 ====  ====  ===========  =======================================================================================
 Rail  Pads  Feed points  Pad centres (um)
@@ -93,19 +93,19 @@ stands. The two parts are shown apart below.
 
 .. ir_report.py begin power
 
-The power of the sign-off run build/signoff/release of checkout 9e04dd4 on the build of 29ab5cc is given below, averaged over the virus window from 1380 to 4908 ns, 3528 ns or 3000 core cycles. Sign-off counted 3528 ns of the run.
+The power of the sign-off run build/signoff/release of checkout 6cc75bf on the build of 5a2babb is given below, averaged over the virus window from 1380 to 4908 ns, 3528 ns or 3000 core cycles. Sign-off counted 3528 ns of the run.
 
 ========================================  ==========
 Group                                     Power (mW)
 ========================================  ==========
-clock network                             6.24
-sequential                                6.28
-combinational                             8.74
-standard cells                            21.27
+clock network                             6.65
+sequential                                6.31
+combinational                             8.91
+standard cells                            21.87
 macros, Liberty's own (12 instances)      29.15
 macros, the specification's budget added  27.20
 macros                                    56.35
-total                                     77.62
+total                                     78.22
 ========================================  ==========
 
 .. ir_report.py end power
@@ -131,13 +131,13 @@ measured here, because the voltage files give the cell pins alone.
 
 .. ir_report.py begin drop
 
-The static drop of each rail in the sign-off run build/signoff/release of checkout 9e04dd4 on the build of 29ab5cc is listed below, at the SS corner's supply with the virus power of section 2.
+The static drop of each rail in the sign-off run build/signoff/release of checkout 6cc75bf on the build of 5a2babb is listed below, at the SS corner's supply with the virus power of section 2.
 
 ====  ==========  =========  =============  ==========  =========  ===========
 Rail  Worst (mV)  Worst (%)  At 1.25 x (%)  Limit (mV)  Mean (mV)  Margin (mV)
 ====  ==========  =========  =============  ==========  =========  ===========
-VDD   13.18       2.09       2.61           15.12       1.97       1.94
-VSS   8.58        1.36       1.70           15.12       1.86       6.54
+VDD   12.38       1.97       2.46           15.12       2.00       2.74
+VSS   8.64        1.37       1.71           15.12       1.88       6.48
 ====  ==========  =========  =============  ==========  =========  ===========
 
 .. ir_report.py end drop
@@ -176,16 +176,16 @@ The five worst points of each rail, at least 5 um apart, are listed below from t
 =====  =========  =============  =================  =========================================================  ==================================================
 Point  Drop (mV)  Place (um)     Floorplan          Cell                                                       Unit
 =====  =========  =============  =================  =========================================================  ==================================================
-VDD 1  13.18      (78.4, 114.8)  north strip        ``_84461_``                                                ``u_lookup.g_bank[6].u_bank`` (rbt_bank), nearest
-VDD 2  12.67      (72.7, 114.8)  north strip        ``wire6506``                                               ``u_lookup.g_bank[2].u_bank`` (rbt_bank), nearest
-VDD 3  12.55      (83.5, 114.8)  north strip        ``u_lookup.g_bank[6].u_bank.u_access_q[3]$_SDFFCE_PN0P_``  ``u_lookup.g_bank[6].u_bank`` (rbt_bank)
-VDD 4  12.39      (8.4, 61.8)    g_record[1] macro  ``u_cmd_in.g_record[1].u_record.u_macro``                  ``u_cmd_in.g_record[1].u_record`` (rbt_sram_64x28)
-VDD 5  11.54      (67.6, 114.8)  north strip        ``wire5927``                                               ``u_lookup.g_bank[2].u_bank`` (rbt_bank), nearest
-VSS 1  8.58       (8.4, 81.5)    g_record[3] macro  ``u_cmd_in.g_record[3].u_record.u_macro``                  ``u_cmd_in.g_record[3].u_record`` (rbt_sram_64x28)
-VSS 2  7.34       (8.4, 51.4)    g_record[0] macro  ``u_cmd_in.g_record[0].u_record.u_macro``                  ``u_cmd_in.g_record[0].u_record`` (rbt_sram_64x28)
-VSS 3  6.25       (8.4, 71.5)    g_record[2] macro  ``u_cmd_in.g_record[2].u_record.u_macro``                  ``u_cmd_in.g_record[2].u_record`` (rbt_sram_64x28)
-VSS 4  5.67       (8.4, 61.4)    g_record[1] macro  ``u_cmd_in.g_record[1].u_record.u_macro``                  ``u_cmd_in.g_record[1].u_record`` (rbt_sram_64x28)
-VSS 5  5.03       (17.8, 82.6)   west strip         ``PHY_EDGE_ROW_302_2_Left_134``                            ``u_cmd_in`` (rbt_cmd_in), nearest
+VDD 1  12.38      (8.4, 61.8)    g_record[1] macro  ``u_cmd_in.g_record[1].u_record.u_macro``                  ``u_cmd_in.g_record[1].u_record`` (rbt_sram_64x28)
+VDD 2  12.19      (71.3, 114.8)  north strip        ``clkload9``                                               ``u_lookup.g_bank[2].u_bank`` (rbt_bank), nearest
+VDD 3  11.59      (66.0, 114.8)  north strip        ``u_lookup.g_bank[6].u_bank.u_access_q[0]$_SDFFCE_PN0P_``  ``u_lookup.g_bank[6].u_bank`` (rbt_bank)
+VDD 4  11.53      (8.4, 71.9)    g_record[2] macro  ``u_cmd_in.g_record[2].u_record.u_macro``                  ``u_cmd_in.g_record[2].u_record`` (rbt_sram_64x28)
+VDD 5  11.50      (76.8, 114.8)  north strip        ``u_lookup.g_bank[6].u_bank.u_valid_q$_SDFF_PN0_``         ``u_lookup.g_bank[6].u_bank`` (rbt_bank)
+VSS 1  8.64       (8.4, 81.5)    g_record[3] macro  ``u_cmd_in.g_record[3].u_record.u_macro``                  ``u_cmd_in.g_record[3].u_record`` (rbt_sram_64x28)
+VSS 2  7.35       (8.4, 51.4)    g_record[0] macro  ``u_cmd_in.g_record[0].u_record.u_macro``                  ``u_cmd_in.g_record[0].u_record`` (rbt_sram_64x28)
+VSS 3  6.26       (8.4, 71.5)    g_record[2] macro  ``u_cmd_in.g_record[2].u_record.u_macro``                  ``u_cmd_in.g_record[2].u_record`` (rbt_sram_64x28)
+VSS 4  5.85       (18.3, 84.8)   west strip         ``sram_clock_11``                                          ``u_cmd_in`` (rbt_cmd_in), nearest
+VSS 5  5.67       (8.4, 61.4)    g_record[1] macro  ``u_cmd_in.g_record[1].u_record.u_macro``                  ``u_cmd_in.g_record[1].u_record`` (rbt_sram_64x28)
 =====  =========  =============  =================  =========================================================  ==================================================
 
 .. ir_report.py end worst
@@ -207,16 +207,16 @@ region is kept in the database after placement.
 
 .. ir_report.py begin hot
 
-The hot-spot region (128.0, 13.5) to (185.7, 119.9) um, 6135 um2, is compared below with the whole core in the final DEF of the build of 29ab5cc. The whole-core density is taken over the core outside the macros and their 2 um halos, and a pitch is the mean over the region, the macro grid aside.
+The hot-spot region, (128.0, 70.7) to (185.7, 123.9) um and (128.0, 9.5) to (185.7, 62.7) um, 6135 um2, is compared below with the whole core in the final DEF of the build of 5a2babb. The whole-core density is taken over the core outside the macros and their 2 um halos, and a pitch is the mean over the region, the macro grid aside.
 
 =========================================  ========  ==========
 Quantity                                   Hot spot  Whole core
 =========================================  ========  ==========
-cell density (taps, fill and decap aside)  53.8%     54.3%
+cell density (taps, fill and decap aside)  53.8%     55.0%
 M5 VDD strap pitch (um)                    2.62      2.67
-M6 VDD strap pitch (um)                    2.73      2.68
+M6 VDD strap pitch (um)                    2.66      2.68
 M7 VDD strap pitch (um)                    5.76      5.43
-M8 VDD strap pitch (um)                    3.94      3.98
+M8 VDD strap pitch (um)                    3.95      3.98
 M9 VDD strap pitch (um)                    4.12      4.01
 =========================================  ========  ==========
 

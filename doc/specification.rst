@@ -624,12 +624,12 @@ largest accepted. The block is therefore about 13% below 50,000 instances,
 and no logic is added to reach that figure. The locked ceiling is 100,000
 cells.
 
-The measured counts of the build of commit 29ab5cc are listed below. The
-``logic_cells`` and ``synth_cells`` figures are those of sign-off's size
-check in that build's recorded run. The split of the final database is
-printed by ``scripts/cell_counts.tcl`` from ``build/stages/rbt_synth.v`` and
-``build/stages/final.odb`` of the same build, by the instance names and
-masters that each flow stage gives.
+The measured counts of the build of commit 5a2babb (run 39 in runs/) are
+listed below. The ``logic_cells`` and ``synth_cells`` figures are those of
+sign-off's size check in that build's recorded run. The split of the final
+database is printed by ``scripts/cell_counts.tcl`` from
+``build/stages/rbt_synth.v`` and ``build/stages/final.odb`` of the same
+build, by the instance names and masters that each flow stage gives.
 
 ============================================  ======  ==========
 Count                                         Cells   Area (um2)
@@ -637,24 +637,27 @@ Count                                         Cells   Area (um2)
 synthesized logic cells (``logic_cells``)     43,669
 synthesized standard cells (``synth_cells``)  48,406
 synthesized flops                             9,533
-final logic from synthesis, with ties         48,505  7,282.0
-final clock tree                              2,223   428.3
-final hold buffers                            3,600   262.4
-final port buffers                            287     21.2
-final slew, load and setup buffers            2,849   614.4
+final logic from synthesis, with ties         48,505  7,282.8
+final clock tree                              2,639   458.7
+final hold buffers                            3,845   280.3
+final port buffers                            286     21.2
+final slew, load and setup buffers            3,069   669.3
 final scan lockup latch                       1       0.2
-final standard cells                          57,465  8,608.5
+final standard cells                          58,345  8,712.6
 taps and row-end taps                         3,883   113.2
-fill and decap                                70,683  7,150.2
+fill and decap                                70,462  7,046.1
 SRAM macros                                   12      5,969.0
 ============================================  ======  ==========
 
 The clock tree holds the tree buffers and dummy loads, the local drivers and
-clock gate copies, the delay, root and SRAM clock buffers. The hold buffers
-came to 3,600 against the 3,700 estimated (9,872 in the build of 646eb30,
-before the scan chains were restitched after the tree), and the final
-standard cells take 8,609 um2 against 7,200. Timing and other measured
-figures are recorded in runs/.
+clock gate copies, the delay, root and SRAM clock buffers; 470 of its cells
+are the early-driver delays that the global-route stage adds (section 12).
+The slew, load and setup buffers include five slew repeaters from the
+routed database's functional ECO round. The hold buffers came to 3,845
+against the 3,700 estimated (9,872 in the build of 646eb30, before the scan
+chains were restitched after the tree), and the final standard cells take
+8,713 um2 against 7,200. Timing and other measured figures are recorded in
+runs/.
 
 ====================
 14. Protocol models

@@ -127,5 +127,21 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
 38    clean build of          +10.39 ps    0          +7.02 ps    0         0 router    14,793      closure.rst
       cc8c6e6, route stage;
       clock_tree passes on
-      its database
+      its database; its
+      functional ECO round
+      stopped on DRT-1231
+      and then by the
+      machine's stop
+39a   clean build of          +10.34 ps    0          +7.03 ps    0         0 router,   14,794      closure.rst
+      c7f8161 with 8121b08's                                                deck pass
+      ECO rounds, sign-off:
+      SIGNOFF FAIL
+      (electrical, 6 slew
+      pins); every own check
+      passes
+39b   run 39's ECO rounds     +10.49 ps    0          +7.03 ps    0         0 router,   14,795      closure.rst,
+      again with 5a2babb's                                                  deck pass               signoff.csv
+      repeaters; release
+      1.2, SIGNOFF PASS,
+      every own check passes
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================
