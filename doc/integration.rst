@@ -9,9 +9,10 @@ array with its pins on the four edges that face the units it talks to. It is
 memories inside. The ports, formats and registers are specified in the
 document "Putty-RBT interface".
 
-The figures in sections 1 to 9 are those of the build of 29ab5cc (release
-1.1), from its stages, its release sign-off run, the block's own checks and
-its hand-off views. Section 10 gives the status of the release.
+The figures in sections 1 to 9 are those of the build of 5a2babb (release
+1.2, commit 6cc75bf), from its stages, its release sign-off run, the block's
+own checks and its hand-off views. Section 10 gives the status of the
+release.
 
 =============
 1. Clocks
@@ -34,30 +35,33 @@ latest, against 80 ps. Its figures are listed below.
 Corner  Earliest   Mean (ps)   Latest     Skew (ps)   SRAM clock pins
         (ps)                   (ps)                   (ps)
 ======  =========  ==========  =========  ==========  ===================
-SS      255.7      301.2       371.6      115.9       256 to 335
-TT      193.8      228.1       292.9      99.1        194 to 256
-FF      158.5      186.6       249.2      90.7        158 to 211
+SS      269.3      301.4       341.1      71.8        269 to 341
+TT      198.7      227.0       263.0      64.3        199 to 263
+FF      158.4      184.9       218.2      59.8        158 to 218
 ======  =========  ==========  =========  ==========  ===================
 
-The check misses in this build. The latest arrival is over 350 ps at SS, and
-the skew is over 80 ps at every corner. The mean arrival is within 350 ps at
-every corner. The flops and macros whose clock pins set the latest and
-earliest arrivals are listed below.
+The check passes in this build. The latest arrival is 341.1 ps at SS,
+within the 350 ps limit, and the skew is at most 71.8 ps (SS), within 80 ps
+at every corner. At every corner both the latest and the earliest arrival
+are at SRAM clock pins. The macros that set them are listed below.
 
-======  ================================  ==============================================
-Corner  Latest                            Earliest
-======  ================================  ==============================================
-SS      ``u_scoreboard.target_q[350]``    ``u_lookup.g_bank[5].u_bank.u_sram.u_macro``
-TT      ``u_scoreboard.target_q[350]``    ``u_lookup.g_bank[5].u_bank.u_sram.u_macro``
-FF      ``u_scoreboard.target_q[604]``    ``u_lookup.g_bank[5].u_bank.u_sram.u_macro``
-======  ================================  ==============================================
+======  ==============================================  ==============================================
+Corner  Latest                                          Earliest
+======  ==============================================  ==============================================
+SS      ``u_lookup.g_bank[2].u_bank.u_sram.u_macro``    ``u_lookup.g_bank[0].u_bank.u_sram.u_macro``
+TT      ``u_lookup.g_bank[2].u_bank.u_sram.u_macro``    ``u_lookup.g_bank[0].u_bank.u_sram.u_macro``
+FF      ``u_lookup.g_bank[2].u_bank.u_sram.u_macro``    ``u_lookup.g_bank[0].u_bank.u_sram.u_macro``
+======  ==============================================  ==============================================
 
 Tree buffers are moved out of the routing channels and the hot spot. A moved
 buffer of the last level whose leaf buffers lie more than 30 um away gets a
 copy on the same input net, named with the suffix ``_split`` and placed
 nearer those leaves, and each leaf takes the nearer of the two. In this build
-two buffers are split in this way, ``clkbuf_5_22_0_core_clk`` and
-``clkbuf_5_25_0_core_clk``.
+four buffers are split in this way, ``clkbuf_5_2_0_core_clk``,
+``clkbuf_5_19_0_core_clk``, ``clkbuf_5_29_0_core_clk`` and
+``clkbuf_5_31_0_core_clk`` (the tree stage's log); eight more had no place
+for a copy outside the area and at least 20 um nearer their far leaves, and
+stay whole.
 
 The neighbours should build to the mean arrival at the block's port
 registers. Sign-off measures it as listed below, together with the port
@@ -68,12 +72,12 @@ register farthest from it. Its limit on that distance is 58.8 ps on
 Clock       Corner  Port registers  Mean arrival  Farthest from the
                                     (ps)          mean (ps)
 ==========  ======  ==============  ============  ===================
-core_clk    SS      572             280.2         19.5
-core_clk    TT      572             212.5         15.4
-core_clk    FF      572             174.1         15.7
-fabric_clk  SS      63              270.8         15.8
-fabric_clk  TT      63              197.9         12.4
-fabric_clk  FF      63              155.3         10.7
+core_clk    SS      572             280.4         27.8
+core_clk    TT      572             211.6         25.6
+core_clk    FF      572             172.6         24.7
+fabric_clk  SS      63              283.5         11.1
+fabric_clk  TT      63              209.5         8.1
+fabric_clk  FF      63              166.2         6.5
 ==========  ======  ==============  ============  ===================
 
 =================
@@ -108,13 +112,14 @@ listed below.
 ============  ======  ==========  ==============================================
 Check         Corner  Slack (ps)  Path
 ============  ======  ==========  ==============================================
-output setup  SS      +28.3       ``u_core_reset.stage_q[1]`` to
-                                  ``d2d_ack2_ready``
-setup         SS      +6.7        ``u_regs.dbg_rec_entry[2]`` to
-                                  ``u_regs.entry_q[19]``
-hold          FF      +5.2        ``u_scoreboard.target_q[29]`` to the scan
-                                  input of ``u_scoreboard.target_q[669]``
-output hold   FF      +62.9       ``u_ahb.early_q`` to ``ahb_hreadyout``
+output setup  SS      +47.2       ``u_core_reset.stage_q[1]`` to
+                                  ``d2d_req_valid``
+setup         SS      +10.5       ``u_scoreboard.select_entry_q[0]`` to
+                                  ``u_release.queue_q[109]``
+hold          FF      +7.0        ``u_scoreboard.tag_q[504]`` to the scan
+                                  input of ``u_scoreboard.tag_q[543]``
+output hold   FF      +55.6       ``u_msg.l2_req_data[4]`` to
+                                  ``l2_req_data[4]``
 ============  ======  ==========  ==============================================
 
 =================
@@ -215,7 +220,7 @@ shift      ``test_mode`` high, which holds both internal resets released,
 The chains are restitched once the clock tree is built. The flops are taken
 by local clock driver, with the drivers in a serpentine over bands of 20 um
 from south to north, so that consecutive flops share a driver wherever the
-balance allows. In this build 8,281 of the 9,515 hops from one flop to the
+balance allows. In this build 8,275 of the 9,515 hops from one flop to the
 next share a local clock driver. The chains, as ``build/stages/scan_chains.txt``
 of the build lists them, are given below. Each SDFH flop inverts the bit it
 shifts, and the lockup latch does not.
@@ -238,9 +243,9 @@ through all 9,524 flops of the final netlist with no mismatch.
 
 When a chain's ``scan_out`` port moves to a new last flop, the net of the
 old last flop keeps its functional loads and is renamed
-``scan_out_N_net`` by the restitching. In this build it renamed five such
-nets, on chains 0, 1, 3, 5 and 6, and the final stage found none left to
-rename.
+``scan_out_N_net`` by the restitching. In this build it renamed six such
+nets (the tree stage's log does not name their chains), and the final stage
+found none left to rename.
 
 The scan stage leaves the nine flops below out of the chains.
 
@@ -289,10 +294,10 @@ combinational group of the power report.
 ==========  ===============  =====  =========  =====  =====  ======  ======
 Run         Source           Clock  Registers  Logic  Cells  Macros  Total
 ==========  ===============  =====  =========  =====  =====  ======  ======
-virus       sign-off         6.24   6.28       8.74   21.27  56.35   77.62
+virus       sign-off         6.65   6.31       8.91   21.87  56.35   78.22
             ``power``
-virus       ``power_ratio``  6.16   6.21       8.17   20.54  29.03   49.57
-workload    ``power_ratio``  5.92   4.60       3.21   13.72  29.07   42.79
+virus       ``power_ratio``  6.52   6.22       8.32   21.06  29.03   50.09
+workload    ``power_ratio``  6.28   4.61       3.31   14.19  29.07   43.26
 ==========  ===============  =====  =========  =====  =====  ======  ======
 
 Sign-off's figure uses extracted wires. Its macro power is Liberty's figure
@@ -300,7 +305,7 @@ from an abstract model, to which sign-off adds the specification's budget of
 3.0 mW for each ``fakeram_256x64`` and 0.8 mW for each ``fakeram7_64x28``.
 The block's own ``power_ratio`` check estimates wires from placement, counts
 the macros at Liberty's figure alone and compares the standard cells over
-2,999 cycles of each testbench window. The virus draws 1.497 times the
+2,999 cycles of each testbench window. The virus draws 1.484 times the
 workload's standard-cell power, against the specification's 1.20. The die's
 supply should be sized for the sign-off figure.
 
@@ -314,8 +319,9 @@ The drop that sign-off measures at the virus power is listed below.
 =====  =========  ========  ===================================================
 Rail   Drop (mV)  Drop (%)  Worst point
 =====  =========  ========  ===================================================
-VDD    13.2       2.09      ``_84461_`` at (78.354, 114.75)
-VSS    8.58       1.36      ``u_cmd_in.g_record[3].u_record.u_macro`` at
+VDD    12.4       1.97      ``u_cmd_in.g_record[1].u_record.u_macro`` at
+                            (8.395, 61.824)
+VSS    8.64       1.37      ``u_cmd_in.g_record[3].u_record.u_macro`` at
                             (8.395, 81.504)
 =====  =========  ========  ===================================================
 
@@ -336,12 +342,12 @@ check.
 =====  ============
 Layer  Wire (mm)
 =====  ============
-M2     102.8
-M3     210.9
-M4     136.5
-M5     130.0
-M6     71.4
-M7     56.0
+M2     105.3
+M3     219.8
+M4     138.9
+M5     136.8
+M6     75.6
+M7     62.1
 =====  ============
 
 No layer up to M9 is left free above the block. The mesh straps cover 76% of
@@ -372,10 +378,10 @@ known limits of the views.
   can cross the block.
 * The Liberty models carry no OCV. Their setup and hold margins are those of
   the block without derates, so with OCV they are optimistic at the inputs
-  by up to 37.7 ps of setup and 24.8 ps of hold at SS.
+  by up to 36.8 ps of setup and 23.4 ps of hold at SS.
 * The Liberty models give each output one clock-to-output arc, from the
   latest path. The earliest clock to output at the top is therefore too
-  late, by up to 374.7 ps at SS, 300.8 ps at TT and 255.1 ps at FF in the
+  late, by up to 326.5 ps at SS, 258.5 ps at TT and 222.9 ps at FF in the
   model comparison of the run record "Hand-off views", section 4. Hold into
   the units behind the block's outputs must be timed flat, with the netlist
   and SPEF views.
@@ -410,17 +416,18 @@ report".
 10. Status
 =============
 
-Release 1.1 is commit 9e04dd4. Its figures come from one ``make signoff``
-run from an empty build folder at 29ab5cc, and the release sign-off run of
-that build gives SIGNOFF PASS with 29 checks. The release is not signed off,
-because the block's own ``clock_tree`` check misses. Setup
-at SS is +6.7 ps, hold at FF is +5.2 ps in both modes, no pin exceeds the
-slew limit, and the IR drop at the virus power of 77.62 mW is 2.09% on VDD
-and 1.36% on VSS. The block's own ``clock_tree`` check misses against 350 ps
-and 80 ps, with the core clock insertion below (earliest, mean and latest,
-then the skew). Every other own check passes, and the neighbours should
+Release 1.2 is commit 6cc75bf. Its figures come from the build of 5a2babb,
+whose flow 6cc75bf leaves unchanged, because 6cc75bf changes only records
+and report scripts. The release sign-off run of that build gives SIGNOFF
+PASS with 29 checks, and every own check of the block passes, so the
+release is signed off. Setup at SS is +10.49 ps in the functional mode, hold
+at FF is +7.03 ps, no pin exceeds the slew limit, and the IR drop at the
+virus power of 78.22 mW is 1.97% (12.38 mV) on VDD and 1.37% (8.64 mV) on
+VSS. The own ``clock_tree`` check, read from sign-off's SPEF on the final
+database, passes against 350 ps and 80 ps with the core clock insertion
+below (earliest, mean and latest, then the skew). The neighbours should
 build to the mean.
 
-- SS 256, 301 and 372 ps, skew 116 ps
-- TT 194, 228 and 293 ps, skew 99 ps
-- FF 158, 187 and 249 ps, skew 91 ps
+- SS 269, 301 and 341 ps, skew 72 ps
+- TT 199, 227 and 263 ps, skew 64 ps
+- FF 158, 185 and 218 ps, skew 60 ps

@@ -2,19 +2,20 @@
 Hand-off views
 ==============================
 
-.. Figures of the build of 29ab5cc (release 1.1). ``make signoff``, run in a
-   fresh clone of 29ab5cc with an empty build folder, ran the flow's
-   ``views`` target (flow/views.mk), which built and checked every view.
+.. Figures of the build of 5a2babb (release 1.2, commit 6cc75bf).
+   ``make signoff`` was started three times in one clone, and its last
+   start, at checkout 5a2babb, ran the flow's ``views`` target
+   (flow/views.mk), which built and checked every view.
    scripts/doc_figures.py printed the figures from the build folder, and the
    model tables of section 4 are the model_check.rst that
    flow/scripts/views_model_check.py wrote there. The headers of the LEF, SDC
-   and pin order name commit 29ab5cc, the clean checkout when they were
+   and pin order name commit 5a2babb, the clean checkout when they were
    written.
 
 Chip integration takes the block as a hard macro. ``make views`` runs the
 flow to its final stage and then builds every view from the final database
 into build/views/, each with its own check, and ``make signoff`` runs it
-before sign-off. The views of the build of 29ab5cc (release 1.1) were built
+before sign-off. The views of the build of 5a2babb (release 1.2) were built
 and checked there, and the comparison of the timing models with the block's
 flat timing found two kinds of miss, given in section 4.
 
@@ -30,15 +31,15 @@ miss beyond the two kinds of section 4.
 View                File                  Content                               Check
 ==================  ====================  ====================================  ==========================================
 GDS                 rbt.gds               final.gds of the final stage, with    one top cell rbt, outline equal to the
-                                          fill, decap and tap cells             DIEAREA, 132,043 instances as in the DEF
+                                          fill, decap and tap cells             DIEAREA, 132,702 instances as in the DEF
 LEF                 rbt.lef               outline, 576 signal pins, VDD and     every pin against the database's port,
                                           VSS on M9, obstructions on M1 to M9   supply shapes on M9 straps, feeds covered
 Liberty             rbt_SS.lib,           write_timing_model of the functional  setup, hold and clock to output of 27 ports
                     rbt_FF.lib,           mode, one corner a session            against flat timing (section 4)
                     rbt_TT.lib
-netlist             rbt.v                 final netlist without fill, decap     57,477 instances, as in the database
+netlist             rbt.v                 final netlist without fill, decap     58,357 instances, as in the database
                                           and tap cells
-netlist             rbt_physical.v        every instance, with VDD and VSS      132,043 instances, as in the database
+netlist             rbt_physical.v        every instance, with VDD and VSS      132,702 instances, as in the database
                                           ports
 SPEF                rbt_SS.spef,          the final stage's extraction          design name
                     rbt_FF.spef,
@@ -110,9 +111,10 @@ build are listed below.
 Clock       SS late     FF early    Reference pin
             (ps)        (ps)
 ==========  ==========  ==========  ==================================================
-core_clk    301.38                  ``u_lookup.epoch_u_q[9]``
-core_clk                161.98      ``u_scoreboard.u_age_arb.older_q[80]``
-fabric_clk  292.67      146.62      ``u_ahb.ahb_hrdata[10]``
+core_clk    300.12                  ``u_scoreboard.u_age_arb.older_q[518]``
+core_clk                159.98      ``u_lookup.g_bank[3].u_bank.result_row[29]``
+fabric_clk  304.06                  ``u_ahb.ahb_hrdata[21]``
+fabric_clk              155.12      ``u_ahb.ahb_hrdata[24]``
 ==========  ==========  ==========  ==================================================
 
 The clock-domain crossings are bounded by ``set_max_delay
@@ -121,8 +123,8 @@ OpenSTA drops a reference pin's arrival together with the clock latency, so
 an output that a crossing path reaches, such as ``scan_out[7]`` from the
 fabric-domain tail of chain 7, would lose the arrival that its number now
 holds. The standalone SDC therefore repeats each crossing bound to the
-outputs of its capture clock with the arrival taken out, 874.62 ps from
-``fabric_clk`` to the 177 core-clock outputs and 883.33 ps from ``core_clk``
+outputs of its capture clock with the arrival taken out, 875.88 ps from
+``fabric_clk`` to the 177 core-clock outputs and 871.94 ps from ``core_clk``
 to the 34 AHB outputs. Inputs are compared by their arrival and outputs by
 their slack, because OpenSTA reports the slack of an input whose paths all
 end unconstrained differently with a reference pin and without.
@@ -159,8 +161,8 @@ input needs before and after the clock edge at the block's pin, and latest
 and earliest out are the clock-to-output times.
 
 The model's clock pins carry its tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` (``core_clk`` at SS 228.7 and 345.7 ps, at FF 142.8
-and 233.3 ps). With ideal clocks at the top, OpenSTA moves the capture edge
+``max_clock_tree_path`` (``core_clk`` at SS 241.2 and 316.6 ps, at FF 143.2
+and 203.8 ps). With ideal clocks at the top, OpenSTA moves the capture edge
 earlier by the tree path, so the check runs with propagated clocks.
 
 The table below gives the largest difference, model less flat, for each
@@ -169,18 +171,18 @@ figure at each corner.
 ======  ============  =======================  =============
 Corner  Figure        Largest difference (ps)  With OCV (ps)
 ======  ============  =======================  =============
-SS      setup         0.0                      37.7
-SS      hold          0.0                      24.8
-SS      latest out    1.8                      1.9
-SS      earliest out  374.7                    355.9
-FF      setup         0.0                      25.8
-FF      hold          0.0                      14.8
-FF      latest out    1.0                      1.0
-FF      earliest out  255.1                    242.3
-TT      setup         0.0                      30.0
-TT      hold          0.0                      18.3
+SS      setup         0.0                      36.8
+SS      hold          0.0                      23.4
+SS      latest out    1.9                      2.0
+SS      earliest out  326.5                    310.2
+FF      setup         0.0                      23.3
+FF      hold          0.0                      14.0
+FF      latest out    0.9                      0.9
+FF      earliest out  222.9                    211.8
+TT      setup         0.0                      27.4
+TT      hold          0.0                      17.8
 TT      latest out    1.3                      1.4
-TT      earliest out  300.8                    285.8
+TT      earliest out  258.5                    245.6
 ======  ============  =======================  =============
 
 The table below gives each port's figures in ps without OCV, from
@@ -189,82 +191,82 @@ views_model_check.py. The result is the worst of the three corners.
 ================  =====  ============  =======  ========  =======  ========  =======  ========  =====================
 Port              Edge   Figure        SS flat  SS model  FF flat  FF model  TT flat  TT model  Result
 ================  =====  ============  =======  ========  =======  ========  =======  ========  =====================
-cmd_valid         west   setup         277.5    277.5     209.3    209.3     231.4    231.4     miss, no OCV
-cmd_valid         west   hold          148.7    148.7     90.0     90.0      110.6    110.6     miss, no OCV
-cmd_data[0]       west   setup         -40.8    -40.8     -29.6    -29.6     -34.5    -34.5     miss, no OCV
-cmd_data[0]       west   hold          111.8    111.8     72.6     72.6      86.9     86.9      miss, no OCV
-cmd_data[127]     west   setup         -124.5   -124.5    -93.4    -93.4     -105.4   -105.4    miss, no OCV
-cmd_data[127]     west   hold          177.2    177.2     125.3    125.3     143.5    143.5     miss, no OCV
-disp_ready        west   setup         154.3    154.3     100.0    100.0     119.4    119.4     miss, no OCV
-disp_ready        west   hold          119.5    119.5     67.0     67.0      86.1     86.1      miss, no OCV
-be_wn_valid       south  setup         201.0    201.0     82.2     82.2      126.0    126.0     miss, no OCV
-be_wn_valid       south  hold          118.7    118.7     83.7     83.7      93.0     93.0      miss, no OCV
-be_wn_data[13]    south  setup         -54.8    -54.8     -41.8    -41.8     -48.6    -48.6     miss, no OCV
-be_wn_data[13]    south  hold          128.7    128.7     82.9     82.9      98.0     98.0      miss, no OCV
-l2_req_ready      south  setup         81.7     81.7      21.5     21.5      41.0     41.0      miss, no OCV
-l2_req_ready      south  hold          153.8    153.8     108.7    108.7     123.5    123.5     miss, no OCV
-l2_ack_valid      south  setup         35.9     35.9      -7.3     -7.3      7.9      7.9       miss, no OCV
-l2_ack_valid      south  hold          151.7    151.7     104.3    104.3     119.7    119.7     miss, no OCV
-l2_ack_data[0]    south  setup         -95.1    -95.1     -70.5    -70.5     -80.1    -80.1     miss, no OCV
-l2_ack_data[0]    south  hold          158.9    158.9     105.9    105.9     125.0    125.0     miss, no OCV
-d2d_req_credit    east   setup         -73.8    -73.8     -45.0    -45.0     -53.4    -53.4     miss, no OCV
-d2d_req_credit    east   hold          110.0    110.0     77.5     77.5      89.7     89.7      miss, no OCV
-d2d_ack0_valid    east   setup         136.2    136.2     64.4     64.4      87.2     87.2      miss, no OCV
-d2d_ack0_valid    east   hold          59.3     59.3      36.7     36.7      43.6     43.6      miss, no OCV
-d2d_ack2_data[0]  east   setup         -21.2    -21.2     -22.9    -22.9     -23.2    -23.2     miss, no OCV
-d2d_ack2_data[0]  east   hold          120.2    120.2     80.3     80.3      94.5     94.5      miss, no OCV
-ahb_hsel          north  setup         185.9    185.9     87.8     87.8      106.2    106.2     miss, no OCV
-ahb_hsel          north  hold          171.2    171.2     101.8    101.8     126.7    126.7     miss, no OCV
-ahb_haddr[11]     north  setup         325.0    325.0     155.6    155.6     204.1    204.1     miss, no OCV
-ahb_haddr[11]     north  hold          168.5    168.5     101.9    101.9     126.8    126.8     miss, no OCV
-ahb_hwdata[0]     north  setup         -106.6   -106.6    -66.5    -66.5     -81.4    -81.4     miss, no OCV
-ahb_hwdata[0]     north  hold          169.7    169.7     93.9     93.9      119.4    119.4     miss, no OCV
-cmd_ready         west   latest out    644.4    646.2     372.4    373.4     471.9    473.2     agrees
-cmd_ready         west   earliest out  481.1    635.8     278.6    370.6     352.4    467.7     miss, latest arc only
-disp_valid        west   latest out    885.8    886.0     572.9    573.0     683.1    683.2     agrees
-disp_valid        west   earliest out  500.0    874.6     313.6    568.7     381.3    682.1     miss, latest arc only
-disp_data[0]      west   latest out    539.5    540.2     315.5    315.8     396.0    396.4     agrees
-disp_data[0]      west   earliest out  513.7    536.4     300.5    312.1     379.0    394.8     miss, latest arc only
-be_wn_ready       south  latest out    623.5    624.6     376.4    377.0     466.9    467.6     agrees
-be_wn_ready       south  earliest out  453.1    610.0     278.6    370.7     342.7    458.8     miss, latest arc only
-l2_req_valid      south  latest out    801.6    802.8     482.9    483.4     598.9    599.7     agrees
-l2_req_valid      south  earliest out  500.8    799.7     288.1    474.4     367.4    591.1     miss, latest arc only
-l2_req_data[16]   south  latest out    494.4    495.7     278.0    278.6     356.0    356.9     agrees
-l2_req_data[16]   south  earliest out  460.2    478.8     268.6    278.2     340.0    353.1     miss, latest arc only
-l2_ack_ready      south  latest out    663.7    665.2     441.6    442.3     522.4    523.4     agrees
-l2_ack_ready      south  earliest out  584.7    653.5     333.8    433.5     427.9    512.6     miss, latest arc only
-d2d_req_valid     east   latest out    725.5    726.1     483.6    484.0     570.5    570.9     agrees
-d2d_req_valid     east   earliest out  498.0    702.0     289.1    468.3     364.4    552.6     miss, latest arc only
-d2d_req_data[0]   east   latest out    508.4    508.9     302.1    302.4     373.4    373.7     agrees
-d2d_req_data[0]   east   earliest out  479.0    497.4     286.5    296.2     359.5    372.3     miss, latest arc only
-d2d_ack1_ready    east   latest out    707.5    707.8     481.3    481.5     563.1    563.4     agrees
-d2d_ack1_ready    east   earliest out  629.6    702.0     375.9    480.8     469.4    560.6     miss, latest arc only
-ahb_hreadyout     north  latest out    522.0    522.4     286.3    286.5     372.7    372.9     agrees
-ahb_hreadyout     north  earliest out  409.4    519.9     226.3    283.2     293.3    369.8     miss, latest arc only
-ahb_hrdata[31]    north  latest out    500.1    500.5     279.1    279.2     356.9    357.1     agrees
-ahb_hrdata[31]    north  earliest out  468.7    488.3     266.9    275.9     344.0    356.6     miss, latest arc only
+cmd_valid         west   setup         302.5    302.5     212.0    212.0     244.6    244.6     miss, no OCV
+cmd_valid         west   hold          139.8    139.8     97.6     97.6      113.7    113.7     miss, no OCV
+cmd_data[0]       west   setup         -104.7   -104.7    -84.1    -84.1     -93.0    -93.0     miss, no OCV
+cmd_data[0]       west   hold          164.8    164.8     109.2    109.2     127.6    127.6     miss, no OCV
+cmd_data[127]     west   setup         -50.4    -50.4     -62.0    -62.0     -58.8    -58.8     miss, no OCV
+cmd_data[127]     west   hold          130.2    130.2     107.1    107.1     116.4    116.4     miss, no OCV
+disp_ready        west   setup         77.1     77.1      45.3     45.3      56.4     56.4      miss, no OCV
+disp_ready        west   hold          118.8    118.8     65.6     65.6      83.9     83.9      miss, no OCV
+be_wn_valid       south  setup         219.3    219.3     96.7     96.7      140.1    140.1     miss, no OCV
+be_wn_valid       south  hold          120.8    120.8     80.9     80.9      93.0     93.0      miss, no OCV
+be_wn_data[13]    south  setup         -52.2    -52.2     -29.9    -29.9     -39.3    -39.3     miss, no OCV
+be_wn_data[13]    south  hold          124.2    124.2     68.6     68.6      88.3     88.3      miss, no OCV
+l2_req_ready      south  setup         54.7     54.7      4.2      4.2       20.6     20.6      miss, no OCV
+l2_req_ready      south  hold          144.2    144.2     97.2     97.2      111.3    111.3     miss, no OCV
+l2_ack_valid      south  setup         47.9     47.9      1.2      1.2       19.0     19.0      miss, no OCV
+l2_ack_valid      south  hold          157.8    157.8     105.3    105.3     124.6    124.6     miss, no OCV
+l2_ack_data[0]    south  setup         -85.9    -85.9     -64.1    -64.1     -73.5    -73.5     miss, no OCV
+l2_ack_data[0]    south  hold          140.2    140.2     97.0     97.0      112.5    112.5     miss, no OCV
+d2d_req_credit    east   setup         -124.4   -124.4    -64.8    -64.8     -86.9    -86.9     miss, no OCV
+d2d_req_credit    east   hold          162.8    162.8     90.5     90.5      116.5    116.5     miss, no OCV
+d2d_ack0_valid    east   setup         137.2    137.2     59.3     59.3      87.0     87.0      miss, no OCV
+d2d_ack0_valid    east   hold          79.1     79.1      45.3     45.3      55.6     55.6      miss, no OCV
+d2d_ack2_data[0]  east   setup         11.1     11.1      2.6      2.6       5.4      5.4       miss, no OCV
+d2d_ack2_data[0]  east   hold          81.9     81.9      51.2     51.2      61.7     61.7      miss, no OCV
+ahb_hsel          north  setup         136.2    136.2     52.5     52.5      79.0     79.0      miss, no OCV
+ahb_hsel          north  hold          161.8    161.8     97.9     97.9      120.2    120.2     miss, no OCV
+ahb_haddr[11]     north  setup         279.9    279.9     137.3    137.3     185.2    185.2     miss, no OCV
+ahb_haddr[11]     north  hold          131.5    131.5     82.6     82.6      102.0    102.0     miss, no OCV
+ahb_hwdata[0]     north  setup         -161.9   -161.9    -102.0   -102.0    -123.5   -123.5    miss, no OCV
+ahb_hwdata[0]     north  hold          213.6    213.6     126.5    126.5     156.7    156.7     miss, no OCV
+cmd_ready         west   latest out    651.8    652.9     393.7    394.2     487.3    488.1     agrees
+cmd_ready         west   earliest out  501.9    647.7     294.7    391.4     370.1    484.2     miss, latest arc only
+disp_valid        west   latest out    823.7    824.0     541.0    541.1     640.8    641.1     agrees
+disp_valid        west   earliest out  522.1    812.7     336.0    540.7     403.5    637.9     miss, latest arc only
+disp_data[0]      west   latest out    539.8    541.0     323.1    323.6     402.9    403.6     agrees
+disp_data[0]      west   earliest out  520.0    539.5     308.8    318.8     386.4    400.0     miss, latest arc only
+be_wn_ready       south  latest out    680.9    682.1     409.9    410.4     507.9    508.7     agrees
+be_wn_ready       south  earliest out  509.9    672.0     294.4    408.9     374.7    505.2     miss, latest arc only
+l2_req_valid      south  latest out    787.9    788.8     498.7    499.2     603.1    603.6     agrees
+l2_req_valid      south  earliest out  446.0    772.5     259.0    481.9     327.2    585.8     miss, latest arc only
+l2_req_data[16]   south  latest out    421.3    423.2     242.8    243.7     307.1    308.4     agrees
+l2_req_data[16]   south  earliest out  396.0    415.2     233.4    243.6     292.6    306.1     miss, latest arc only
+l2_ack_ready      south  latest out    651.2    651.9     414.4    414.7     499.7    500.1     agrees
+l2_ack_ready      south  earliest out  572.1    638.1     332.1    403.9     420.0    487.9     miss, latest arc only
+d2d_req_valid     east   latest out    708.7    709.3     462.2    462.5     549.1    549.5     agrees
+d2d_req_valid     east   earliest out  561.8    703.2     335.9    460.7     417.6    549.2     miss, latest arc only
+d2d_req_data[0]   east   latest out    545.1    545.6     320.3    320.5     401.9    402.2     agrees
+d2d_req_data[0]   east   earliest out  522.7    543.1     305.8    316.3     385.0    399.5     miss, latest arc only
+d2d_ack1_ready    east   latest out    704.3    704.4     466.0    466.0     551.0    551.1     agrees
+d2d_ack1_ready    east   earliest out  623.2    701.9     381.8    464.4     469.3    549.4     miss, latest arc only
+ahb_hreadyout     north  latest out    615.9    616.6     351.2    351.5     448.1    448.6     agrees
+ahb_hreadyout     north  earliest out  497.8    613.7     287.4    342.6     366.8    442.1     miss, latest arc only
+ahb_hrdata[31]    north  latest out    555.5    556.0     310.5    310.7     397.4    397.7     agrees
+ahb_hrdata[31]    north  earliest out  527.9    545.7     298.7    306.6     386.1    397.3     miss, latest arc only
 ================  =====  ============  =======  ========  =======  ========  =======  ========  =====================
 
 Without OCV, setup and hold agree exactly and the latest clock to output
-within 1.8 ps, which the check requires (3 ps). Two misses remain.
+within 1.9 ps, which the check requires (3 ps). Two misses remain.
 
 **No OCV in the model.** ``write_timing_model`` sets the SDC's derates
 aside while it writes, so the model's margins are those of the block
 without OCV. Derated by the top as any cell, the model's clock-to-output
-still agrees within 1.9 ps, because the derate then covers the whole arc.
+still agrees within 2.0 ps, because the derate then covers the whole arc.
 The setup and hold margins of a check arc are not derated, so with OCV the
-model is optimistic at the inputs by up to 37.7 ps of setup and 24.8 ps of
-hold at SS, and 25.8 and 14.8 ps at FF.
+model is optimistic at the inputs by up to 36.8 ps of setup and 23.4 ps of
+hold at SS, and 23.3 and 14.0 ps at FF.
 
 **Latest arc only.** The model gives each output one clock-to-output arc,
 from the latest arrival at that port. The handshake outputs are gated by
 the internal reset, so their latest path starts at the reset synchronizer
 while the earliest starts at the output register. Sign-off's least output
-setup slack, from ``u_core_reset.stage_q[1]`` to ``d2d_ack2_ready``, is one
+setup slack, from ``u_core_reset.stage_q[1]`` to ``d2d_req_valid``, is one
 such latest path. At a top that reads the model, hold at the block's
-outputs is therefore optimistic by up to 255.1 ps at FF (``disp_valid``),
-by 57 to 186 ps on the other handshake outputs of the table and by 9 to
-12 ps on its data outputs. Hold into the units behind these ports must be
+outputs is therefore optimistic by up to 222.9 ps at FF (``l2_req_valid``),
+by 55.3 to 204.7 ps on the other handshake outputs of the table and by 8.0
+to 10.5 ps on its data outputs. Hold into the units behind these ports must be
 timed flat, with rbt.v and rbt_FF.spef, until the model carries an early
 arc.
 
@@ -278,7 +280,7 @@ lists the same number of unread inputs.
 
 ``make views_check_cases`` gives each check one fault, listed below. It is
 not part of ``make signoff`` and was not run on the views of the build of
-29ab5cc (release 1.1), so no check's rejection of these faults is recorded
+5a2babb (release 1.2), so no check's rejection of these faults is recorded
 for them.
 
 ===========  ==============================================================
@@ -295,12 +297,12 @@ pin order    limits without the entry for every port
 6. Run times
 ------------
 
-``make signoff`` wrote the views and their checks within 6 min 58 s of the
+``make signoff`` wrote the views and their checks within 11 min 35 s of the
 end of the final stage, with four threads a session. Neither the make job
 count nor the length of each session is recorded. By the times of their
 logs, the functional-mode SDC sessions and the three model sessions closed
-34 to 40 s apart, and the shift-mode SDC sessions and the four SDC
-read-backs 31 to 41 s apart.
+64 to 70 s apart, and the shift-mode SDC sessions and the four SDC
+read-backs 52 to 66 s apart.
 
 7. Not run or not checked
 -------------------------

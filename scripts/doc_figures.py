@@ -315,8 +315,8 @@ def integration_clocks(build):
         fail(f"{relative}: no limits in the verdict line")
     show("clock_tree verdict", verdict.group(1), relative)
     show("latest arrival limit, skew limit (ps)", f"{limits.group(1)}, {limits.group(2)}", relative)
-    misses = verdict.group(2).split("; insertion")[0]
-    show("clock_tree misses", misses, relative)
+    text = verdict.group(2).split("; insertion")[0]
+    show("clock_tree verdict text", text, relative)
 
     rows = []
     pattern = (r"^([\d.]+) ns \(at most ([\d.]+)\), (\S+) at ([\d.]+), mean ([\d.]+); "
