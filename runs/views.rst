@@ -279,20 +279,21 @@ lists the same number of unread inputs.
 -----------------------
 
 ``make views_check_cases`` gives each check one fault, listed below. It is
-not part of ``make signoff`` and was not run on the views of the build of
-5a2babb (release 1.2), so no check's rejection of these faults is recorded
-for them.
+not part of ``make signoff``. It was run afterwards, on 2026-12-24, on the
+views of the build of 5a2babb (release 1.2), in the clone that made them:
+every check rejected its bad input, with the lines in the last column.
 
-===========  ==============================================================
-Check        Fault
-===========  ==============================================================
-GDS          the kit's cell library in place of the block
-LEF          the first VDD shape on M8, ``cmd_valid`` one track up
-netlists     the two netlists swapped
-SDC          ``cmd_valid``'s -max input delay 5 ps later
-Liberty      ``cmd_data[0]``'s setup 10 ps longer at SS
-pin order    limits without the entry for every port
-===========  ==============================================================
+===========  ==================================================  ==========================================================
+Check        Fault                                               Rejection (first line of the check's message)
+===========  ==================================================  ==========================================================
+GDS          the kit's cell library in place of the block        212 top cells (AOI31xp67_ASAP7_75t_L, ...), not rbt alone
+LEF          the first VDD shape on M8, ``cmd_valid`` one        views_lef_check.tcl: 30 faults
+             track up
+netlists     the two netlists swapped                            rbt_physical.v holds 132702 instances, the database 58357
+SDC          ``cmd_valid``'s -max input delay 5 ps later         cmd_valid: 775.122 ps against 770.122 ps
+Liberty      ``cmd_data[0]``'s setup 10 ps longer at SS          SS cmd_data[0] setup: model -94.7 ps, flat -104.7 ps
+pin order    limits without the entry for every port             no [[timing.port]] entry for every port
+===========  ==================================================  ==========================================================
 
 6. Run times
 ------------
@@ -307,7 +308,6 @@ read-backs 52 to 66 s apart.
 7. Not run or not checked
 -------------------------
 
-- ``make views_check_cases`` on these views (section 5).
 - The SDC read-back compares setup at SS and hold at FF only. Its -max
   numbers are SS arrivals and its -min numbers FF arrivals, so setup at FF
   or TT, or hold at SS or TT, with this file differs from the project's SDC
