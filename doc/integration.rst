@@ -416,9 +416,15 @@ report".
 10. Status
 =============
 
-Release 1.2 is commit 6cc75bf. Its figures come from the build of 5a2babb,
-whose flow 6cc75bf leaves unchanged, because 6cc75bf changes only records
-and report scripts. The release sign-off run of that build gives SIGNOFF
+Release 1.3 is commit f8f15f9, signed off on the build of 4d62bcb, which
+one uninterrupted ``make signoff`` made in a fresh clone (run 40 in the run
+records). Both commits keep the flow of 5a2babb, the build of release 1.2
+(commit 6cc75bf), and run 40 gave the same final DEF, netlist and views
+(apart from the paths and commits in their headers) and the same sign-off
+figures, so the figures of this document, taken from the build of 5a2babb,
+are release 1.3's as well. Release 1.2 is commit 6cc75bf. Its figures come
+from the build of 5a2babb, whose flow 6cc75bf leaves unchanged, because
+6cc75bf changes only records and report scripts. The release sign-off run of that build gives SIGNOFF
 PASS with 29 checks, and every own check of the block passes, so the
 release is signed off. Setup at SS is +10.49 ps in the functional mode, hold
 at FF is +7.03 ps, no pin exceeds the slew limit, and the IR drop at the

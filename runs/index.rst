@@ -144,4 +144,11 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
       repeaters; release
       1.2, SIGNOFF PASS,
       every own check passes
+40    one uninterrupted       +10.49 ps    0          +7.03 ps    0         0 router,   14,795      closure.rst
+      make signoff of                                                       deck pass
+      4d62bcb in a fresh
+      clone; equal to 39b;
+      release 1.3, SIGNOFF
+      PASS, every own check
+      passes
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================

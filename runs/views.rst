@@ -2,7 +2,10 @@
 Hand-off views
 ==============================
 
-.. Figures of the build of 5a2babb (release 1.2, commit 6cc75bf).
+.. Figures of the build of 5a2babb (release 1.2, commit 6cc75bf). The
+   views of run 40, the build of 4d62bcb (release 1.3, commit f8f15f9),
+   are equal to these apart from the clone's path and the commit in their
+   headers (compared file by file). For the build of 5a2babb,
    ``make signoff`` was started three times in one clone, and its last
    start, at checkout 5a2babb, ran the flow's ``views`` target
    (flow/views.mk), which built and checked every view.

@@ -4,35 +4,34 @@ Putty-RBT is the render-barrier and surface-state tracker on each die of a four-
 
 ![Routed block](runs/layout.png)
 
-The picture shows the placement of the routed block of release 1.2 (build of 5a2babb): logic, hold buffers, clock tree and repair buffers by colour, the macros by name, the four bank-pair channels and the hot-spot region east of the bank array (scripts/layout_png.py).
+The picture shows the placement of the routed block of releases 1.2 and 1.3 (builds of 5a2babb and 4d62bcb, whose final DEFs are equal; drawn from the first): logic, hold buffers, clock tree and repair buffers by colour, the macros by name, the four bank-pair channels and the hot-spot region east of the bank array (scripts/layout_png.py).
 
 ## Status
 
-Release 1.2 is commit 6cc75bf, and it is **signed off**: `signoff run signoff/rbt.toml --release` on its build ends SIGNOFF PASS (29 checks pass; frozen, antenna, rebuilt, levels and faults have nothing to judge), and every own check of the project passes on the same final database (four-state, scan_shift, clock_tree, vt_share, outline, power_ratio). The build is of 5a2babb, whose flow 6cc75bf keeps unchanged (6cc75bf adds runs/signoff.csv, written by the `--record` run of the same build, and changes two report scripts). It was made by `make signoff` at 8 threads in one clone with an empty build folder, but not in one uninterrupted run: the make was started three times in that clone (the machine stopped the first in its final stage; the second ended with six slew misses, fixed in 5a2babb), and the later starts took the clone's own stages by the hashes of their inputs, so the stages through routing ran once and no stage came from another clone (runs/closure.rst, section 14, run 39). A single uninterrupted `make signoff` of the release in a fresh clone has not been run. Release 1.1 (9e04dd4) and 1.0 (a20a632) are superseded; both ended SIGNOFF PASS with a clock_tree miss.
+Release 1.3 is commit f8f15f9, and it is **signed off**: `signoff run signoff/rbt.toml --release` on its build ends SIGNOFF PASS (29 checks pass, the lock compared; frozen, antenna, rebuilt, levels and faults have nothing to judge), and every own check of the project passes on the same final database (four-state, scan_shift, clock_tree, vt_share, outline, power_ratio). The build is of 4d62bcb, made by one uninterrupted `make signoff` at 8 threads in a fresh clone with an empty build folder (run 40, 6 h 34 min; the clone took no commit while it ran and no stage came from another clone); its own sign-off run ended SIGNOFF PASS with 28 checks, its record check included, and the `--record` run of the same build (SIGNOFF PASS, 27 checks) wrote a runs/signoff.csv equal to the committed one. f8f15f9 and 4d62bcb have the flow of 5a2babb, the build of release 1.2 (6cc75bf), and run 40 reproduced it: the final DEF and netlist are byte for byte equal, the GDS differs only in record dates, and all 106 sign-off figures are equal but one run time (runs/closure.rst, section 15). The figures below are therefore those of both builds. Releases 1.2 (6cc75bf), 1.1 (9e04dd4) and 1.0 (a20a632) are superseded; 1.2's build was made in three starts of `make signoff` in one clone, and 1.1 and 1.0 ended SIGNOFF PASS with a clock_tree miss.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| lookups and notifications per 1000 cycles (`+test=workload`) | at least 990 | 1000 and 1000 | release run, 6cc75bf |
-| bench, gate simulation, coverage, mutants | pass | pass; mutants 28 of 30 caught (2 argued unreachable in doc/testbench.rst), coverage with one exclusion | release run, 6cc75bf |
-| equivalence, RTL match, crossings, structure | pass | pass | release run, 6cc75bf |
-| control outputs known after reset (four-state) | all | 11 of 11 | `make signoff` (xprop), build of 5a2babb |
+| lookups and notifications per 1000 cycles (`+test=workload`) | at least 990 | 1000 and 1000 | release run, f8f15f9 |
+| bench, gate simulation, coverage, mutants | pass | pass; mutants 28 of 30 caught (2 argued unreachable in doc/testbench.rst), coverage with one exclusion | release run, f8f15f9 |
+| equivalence, RTL match, crossings, structure | pass | pass | release run, f8f15f9 |
+| control outputs known after reset (four-state) | all | 11 of 11 | `make signoff` (xprop), build of 4d62bcb (run 40) |
 | about 50,000 instances, SB_DEPTH 24 to 40 | nearest to 50,000 | 43,669 logic cells at depth 40, the largest accepted; 58,345 final standard cells | release run size check; doc/specification.rst section 13 |
 | twelve SRAM macros | 12 | 12 | release run, macros |
 | setup at SS with OCV, core 850 MHz, fabric 500 MHz | at least 0 | +10.5 ps at SS (func), +143.1 ps at TT, +192.0 ps at FF | release run, slack |
 | hold at SS, TT and FF, both modes | at least 0 | +7.0 ps at FF (both modes), +11.6 ps at TT, +13.5 ps at SS | release run, slack |
 | slew, capacitance | at most 0.32 ns, Liberty | met | release run, electrical |
 | port budgets and port-register skew | per interface | met; port skew 27.8 ps | release run, sdc, constrained, clocks |
-| core insertion and skew, every corner | latest at most 350 ps, spread at most 80 ps | latest 341 ps, spread 72 ps at SS; 263 and 64 ps at TT; 218 and 60 ps at FF | `scripts/checks/clock_tree` on the final database with sign-off's SPEF, build of 5a2babb |
-| full scan in eight balanced chains, 100 MHz shift | 8 chains within one flop | 8 chains of 1,190 and 1,191 flops (9,524), 0 of 20,596 bits wrong | `scripts/checks/scan_shift`, build of 5a2babb |
+| core insertion and skew, every corner | latest at most 350 ps, spread at most 80 ps | latest 341 ps, spread 72 ps at SS; 263 and 64 ps at TT; 218 and 60 ps at FF | `scripts/checks/clock_tree` on the final database with sign-off's SPEF, build of 4d62bcb (run 40) |
+| full scan in eight balanced chains, 100 MHz shift | 8 chains within one flop | 8 chains of 1,190 and 1,191 flops (9,524), 0 of 20,596 bits wrong | `scripts/checks/scan_shift`, build of 4d62bcb (run 40) |
 | outline | 1.4 to 1, 52% at start, at most 25,000 um2 | 1.4000, 51.76%, 24,906 um2 | `scripts/checks/outline`, release run goals |
 | signals on M1 to M7, power on M8 and M9 | pass | pass | release run, routing |
 | routing, LVS, DRC | pass | pass | release run, routing, lvs, drc |
 | static IR drop at the steady virus power | at most 2.4% per rail | 1.97% VDD (12.38 mV), 1.37% VSS (8.64 mV) at 78.22 mW | release run, ir, power (doc/ir_report.rst) |
-| SLVT share | at most 35% | 0.7% | `scripts/checks/vt_share`, build of 5a2babb |
-| virus to workload standard-cell power | at least 1.20 | 1.484 | `scripts/checks/power_ratio`, build of 5a2babb |
+| SLVT share | at most 35% | 0.7% | `scripts/checks/vt_share`, build of 4d62bcb (run 40) |
+| virus to workload standard-cell power | at least 1.20 | 1.484 | `scripts/checks/power_ratio`, build of 4d62bcb (run 40) |
 
 signoff/pending is empty. Open and known:
-- The release build was made in three starts of `make signoff` in one clone, as above; one uninterrupted run from a fresh clone is still to be made.
 - The clock_tree margins are small: 9 ps on the latest arrival and 8 ps on the spread at SS.
 - The LEF abstract obstructs M1 to M9 (the block's M8 and M9 mesh), and the Liberty models carry no OCV and only the latest clock-to-output arc (runs/views.rst).
 - Sign-off adds the specification's macro budget to each fakeram's own Liberty power (56.4 mW of macros against the specification's 27.2 mW), the more severe reading; the IR figure is met with it. The M7 straps over the hot spot stand at the core's pitch, not doubled as the specification's power section plans; IR is met without them.
@@ -56,7 +55,7 @@ The specification, interface, integration notes, pin order, virus IR report, des
 | `make early floorplan-check` | early sign-off of the chained database, floorplan check and its bad case |
 | `make gds` | the flow to the routed, repaired database and GDS |
 | `make views` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC per mode into build/views/, and the pin order |
-| `make signoff` | the flow to GDS, the views, the full `signoff` run, the four-state check and the project's own checks (outside CI, about 6 hours at 8 threads in run 39) |
+| `make signoff` | the flow to GDS, the views, the full `signoff` run, the four-state check and the project's own checks (outside CI; 6 h 34 min at 8 threads in run 40) |
 | `bash scripts/checks/selftest.sh` | each own check on its bad input, which it must fail |
 | `make model` | the Murphi models (outside CI) |
 
