@@ -278,8 +278,9 @@ module rbt #(
   );
 
   rbt_bridge u_bridge (
-    .fabric_rst_n (fabric_rst_n_int),
-    .core_rst_n   (core_rst_n_int),
+    .fabric_rst_n   (fabric_rst_n_int),
+    .core_rst_n_raw (core_rst_n),
+    .core_rst_n     (core_rst_n_int),
     .*
   );
 

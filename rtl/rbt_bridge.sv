@@ -19,6 +19,7 @@ module rbt_bridge (
 
   // Core side
   input  logic        core_clk,
+  input  logic        core_rst_n_raw,
   input  logic        core_rst_n,
   output logic        reg_req,
   output logic [11:2] reg_addr,
@@ -28,6 +29,7 @@ module rbt_bridge (
   input  logic [31:0] reg_rdata
 );
 
+  logic        core_reset_capture_q;
   logic        request_toggle_q;
   logic        fabric_busy_q;
   logic        acknowledge_sync;
@@ -41,6 +43,7 @@ module rbt_bridge (
   logic        request_pending;
   logic        acknowledge_toggle_q;
   logic        core_busy_q;
+  logic        armed_q;
   logic        abort_q;
   logic        reg_req_q;
   logic [31:0] held_rdata_q;
@@ -49,18 +52,31 @@ module rbt_bridge (
   // Fabric side
   // --------------------------------------------------------------------------
 
-  // Core reset seen on the fabric clock
+  // Core reset seen on the fabric clock. The reset pin clears the capture
+  // flop at once, so a pulse shorter than a fabric cycle is still seen, and
+  // the flop then follows the internal core reset, so the fabric side is
+  // released only after the core. Two stages follow, because the clear
+  // changes the capture flop between edges.
+  always_ff @(posedge fabric_clk or negedge core_rst_n_raw) begin
+    if (!core_rst_n_raw) begin
+      core_reset_capture_q <= 1'b0;
+    end else begin
+      core_reset_capture_q <= core_rst_n;
+    end
+  end
+
   rbt_sync #(
     .STAGES (2)
   ) u_core_reset_sync (
     .clk   (fabric_clk),
     .rst_n (fabric_rst_n),
-    .d     (core_rst_n),
+    .d     (core_reset_capture_q),
     .q     (core_ready)
   );
 
-  // One flop more than the core reset crossing, so a core reset is seen
-  // no later than the acknowledge toggle that it clears.
+  // The core clears its acknowledge toggle at least one core edge before
+  // its internal reset ends, so this chain, as long as the core reset
+  // crossing, shows the cleared toggle no later than core_ready rises.
   rbt_sync #(
     .STAGES (3)
   ) u_acknowledge_sync (
@@ -129,17 +145,25 @@ module rbt_bridge (
     .q     (request_sync)
   );
 
-  assign request_pending = fabric_ready && !core_busy_q && (request_sync != acknowledge_toggle_q);
+  assign request_pending = fabric_ready && armed_q && !core_busy_q && (request_sync != acknowledge_toggle_q);
 
   // Register access and acknowledge toggle
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       reg_req_q            <= 1'b0;
       core_busy_q          <= 1'b0;
+      armed_q              <= 1'b0;
       abort_q              <= 1'b0;
       acknowledge_toggle_q <= 1'b0;
     end else begin
       reg_req_q <= request_pending;
+
+      // A core reset can end before the fabric side has seen it and cleared
+      // its request toggle. Requests therefore wait until the toggles first
+      // agree, so the access held from before the reset is not performed.
+      if (request_sync == acknowledge_toggle_q) begin
+        armed_q <= 1'b1;
+      end
 
       if (request_pending) begin
         core_busy_q <= 1'b1;

@@ -65,6 +65,8 @@ module rbt_cmd_in (
   logic                       read_wait_q;
   logic [5:0]                 read_entry_q;
   logic                       read_issue;
+  logic [3:0]                 read_age_q;
+  logic                       read_force_q;
   logic [1:0]                 read_pipe_q;
 
   // --------------------------------------------------------------------------
@@ -147,7 +149,7 @@ module rbt_cmd_in (
 
   // A barrier without surfaces needs no lookup slot
   assign alloc_empty = (count_field_q[0] == 4'd0);
-  assign pop         = valid_q[0] && sb_free && (alloc_empty || barrier_room);
+  assign pop         = valid_q[0] && sb_free && (alloc_empty || barrier_room) && !read_force_q;
 
   assign alloc_valid   = pop;
   assign alloc_entry   = sb_free_entry;
@@ -169,7 +171,9 @@ module rbt_cmd_in (
     assign record[24 + 11 * i +: 11] = slots_q[0][i][10:0];
   end
 
-  // A debug read takes the memories only in a cycle without allocation
+  // A debug read takes the memories in a cycle without allocation. One that
+  // has waited 15 cycles holds allocation back for a cycle, so that a
+  // barrier in every cycle cannot keep the bus in wait states.
   assign read_issue = read_wait_q && !pop;
 
   always_ff @(posedge clk) begin
@@ -222,11 +226,15 @@ module rbt_cmd_in (
   // A request is taken on its rising edge, so a held request reads once
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_q   <= 1'b0;
-      read_wait_q <= 1'b0;
-      read_pipe_q <= '0;
+      request_q    <= 1'b0;
+      read_wait_q  <= 1'b0;
+      read_age_q   <= '0;
+      read_force_q <= 1'b0;
+      read_pipe_q  <= '0;
     end else begin
       request_q      <= dbg_rec_req;
+      read_age_q     <= (read_wait_q && !read_issue) ? read_age_q + 4'd1 : 4'd0;
+      read_force_q   <= read_wait_q && !read_issue && (read_age_q == 4'd14);
       read_pipe_q[0] <= read_issue;
       read_pipe_q[1] <= read_pipe_q[0];
       if (dbg_rec_req && !request_q) begin

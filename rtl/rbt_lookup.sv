@@ -105,6 +105,7 @@ module rbt_lookup (
   logic [7:0]                   write_busy;
   logic [7:0]                   urgent_grant;
   logic [7:0]                   bank_open;
+  logic [7:0]                   traffic_open;
   logic [7:0]                   lookup_on_bank;
   logic [7:0]                   notify_on_bank;
   logic [7:0]                   debug_on_bank;
@@ -114,6 +115,8 @@ module rbt_lookup (
   // Debug read
   logic                         debug_request_q;
   logic                         debug_wait_q;
+  logic [3:0]                   debug_age_q;
+  logic                         debug_urgent_q;
   logic [10:0]                  debug_surface_q;
   logic [7:0]                   debug_bank;
 
@@ -372,19 +375,23 @@ module rbt_lookup (
     assign bank_open[b]    = ~write_busy[b] & ~urgent_grant[b];
   end
 
-  assign lookup_ready = look_valid_q & ~lookup_blocked;
-  assign notify_ready = notify_valid[0] & ~notify_blocked;
-  assign lookup_grant = lookup_ready & ((look_bank & bank_open) != 8'h00);
-  assign notify_grant = notify_ready & ((notify_bank[0] & bank_open) != 8'h00);
-  assign notify_pop   = notify_grant;
-
-  assign lookup_on_bank = lookup_grant ? look_bank : 8'h00;
-  assign notify_on_bank = notify_grant ? notify_bank[0] : 8'h00;
-
   always_comb begin
     debug_bank = '0;
     debug_bank[debug_surface_q[2:0]] = 1'b1;
   end
+
+  // A debug read that has waited 15 cycles keeps lookups and notifications
+  // off its bank until it has its slot, so traffic cannot starve it.
+  assign traffic_open = bank_open & ~(debug_urgent_q ? debug_bank : 8'h00);
+
+  assign lookup_ready = look_valid_q & ~lookup_blocked;
+  assign notify_ready = notify_valid[0] & ~notify_blocked;
+  assign lookup_grant = lookup_ready & ((look_bank & traffic_open) != 8'h00);
+  assign notify_grant = notify_ready & ((notify_bank[0] & traffic_open) != 8'h00);
+  assign notify_pop   = notify_grant;
+
+  assign lookup_on_bank = lookup_grant ? look_bank : 8'h00;
+  assign notify_on_bank = notify_grant ? notify_bank[0] : 8'h00;
 
   assign debug_grant   = debug_wait_q & sweep_done_q & ((debug_bank & bank_open & ~lookup_on_bank & ~notify_on_bank) != 8'h00);
   assign debug_on_bank = debug_grant ? debug_bank : 8'h00;
@@ -411,8 +418,12 @@ module rbt_lookup (
     if (!rst_n) begin
       debug_request_q <= 1'b0;
       debug_wait_q    <= 1'b0;
+      debug_age_q     <= '0;
+      debug_urgent_q  <= 1'b0;
     end else begin
       debug_request_q <= dbg_tbl_req;
+      debug_age_q     <= (debug_wait_q && sweep_done_q && !debug_grant && !debug_urgent_q) ? debug_age_q + 4'd1 : 4'd0;
+      debug_urgent_q  <= debug_wait_q && !debug_grant && (debug_urgent_q || (debug_age_q == 4'd14));
       if (dbg_tbl_req && !debug_request_q) begin
         debug_wait_q <= 1'b1;
       end else if (debug_grant) begin
