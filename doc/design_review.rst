@@ -82,8 +82,9 @@ DR-17  reset synchronizers cannot be     low       reset synchronizers and first
        scan flops                                  synchronizer stages left out of scan    scan shift
                                                    and listed in the specification         simulation
 DR-18  a 60% density cap lets the        medium    hot-spot density capped at the          floorplan check,
-       hot spot pack above the 42 to               average outside macros, twice the       sign-off IR map
-       45% average                                 strap density above it
+       hot spot pack above the 42 to               average outside macros; its straps      sign-off IR map
+       45% average                                 stay at the core pitch, and IR is
+                                                   met with them
 DR-19  the clock trunk ends inside a     low       root in the north strip, branches       clock tree report
        bank pair channel                           along the strips and the row gap,
                                                    no upper-level buffer in a channel

@@ -146,7 +146,9 @@ appear in several slots, and its lookups then take effect in slot order.
 
 A notification is one beat of ``be_wn_data[31:0]``. The back-end sends a
 write notification only after the write has reached the L2 of the writing
-die.
+die. Notifications of the draws ahead of a barrier, first reads included,
+must be taken at ``be_wn_*`` no later than the cycle in which ``cmd_*`` takes
+the barrier.
 
 ==========  ===========  ==================================================
 Bits        Field        Meaning
@@ -258,7 +260,8 @@ it was high is lost.
 * ``cmd_ready`` falls when the barrier queue is full. This happens only when
   the scoreboard is full or the lookups are held by a stall of section 6.3.
 * ``be_wn_ready`` falls when the four-entry notification queue cannot take
-  two more notifications. In a stream without bank conflicts it stays high.
+  two more notifications. In a stream without bank conflicts it stays high
+  once the stream has run for 256 cycles after an idle cycle.
 * ``l2_ack_ready`` and the three ``d2d_ackK_ready`` are high whenever the
   core is out of reset and the clearing sweep has ended.
 
@@ -536,8 +539,11 @@ notification granted in t and those granted in t - 4 use four different banks.
 For example, lookups to banks 0, 1, 2, 3, 1, 0, 3, 2 repeated and
 notifications to banks 4, 5, 6, 7, 5, 4, 7, 6 repeated have no conflicts at
 any offset between the two streams. A bank pattern that repeats every 8
-cycles also leaves each bank's free slots in pairs t and t + 4, so that
-scrub write-backs never take a slot from the stream.
+cycles also leaves each bank's free slots in pairs t and t + 4. In idle
+cycles, however, the scrubber reads rows and writes covered ones back four
+cycles later, and those write-backs can take slots of a stream that starts
+then. Once such a stream has run for 256 cycles after an idle cycle, scrub
+write-backs no longer take a slot from it.
 
 6.3 Stalls
 ----------
@@ -597,8 +603,8 @@ the first. The ERROR cases are listed below.
 * any size other than a word, or an unaligned address,
 * an unmapped address,
 * a core register while BRIDGE[0] is 0,
-* a core register access that is still in the bridge when the core reset
-  asserts,
+* a core register access that the core had not performed when the core
+  reset asserted (section 9.2),
 * an access captured in the first cycles after a fabric reset (section 9.3).
 
 ID and BRIDGE are fabric registers and answer with no wait states. Every
@@ -719,7 +725,9 @@ entry is allocated and holds the tag, the count as used (8 for a count above
 8) and all eight surface numbers as they arrived. It keeps its content until
 the entry is allocated again. The record is stored as 112 bits with the tag at
 [19:0], the count at [23:20] and surface i at [24+11*i +: 11], in four
-memories of 28 bits, memory k holding bits [28*k +: 28].
+memories of 28 bits, memory k holding bits [28*k +: 28]. The record of an
+entry that has not been allocated since power-up, or of an ENTRY_INDEX of
+SB_DEPTH or more, is undefined.
 
 ==========
 9. Resets
@@ -758,8 +766,9 @@ presented in the first cycle of ready high is taken.
 The fabric side keeps running. Accesses to ID and BRIDGE are served. BRIDGE[0]
 falls within four fabric cycles of the core reset asserting and rises within
 four fabric cycles of the end of the internal core reset. A core register
-access gets ERROR while BRIDGE[0] is 0, and one still in the bridge when the
-core reset asserts also ends with ERROR. Core registers can be read during the
+access gets ERROR while BRIDGE[0] is 0. An access that the core had not
+performed when the core reset asserted ends with ERROR. One that it had
+performed ends with OKAY or ERROR. Core registers can be read during the
 sweep.
 
 Acknowledgments of requests sent before the reset carry the old reset number
@@ -827,7 +836,8 @@ ERROR event and a write-1 clear of its bit       the bit stays set
 counter event and a clearing write               free, counted or not
 reset assertion and a transfer in one cycle      not taken (ready and valid gated
                                                  asynchronously)
-core reset during a core register access         ERROR, unless the response had completed
+core reset during a core register access         ERROR if the core had not performed it,
+                                                 else OKAY or ERROR
 fabric reset during a core register access       free whether the core performed it, no
                                                  access after it
 ===============================================  ===========================================

@@ -538,8 +538,10 @@ The estimated power is 27.2 mW of macros and 10 to 20 mW of cells, about
 1.9 W/mm2 on average, with the banks as the densest macro load. The scoreboard,
 matcher and age matrix are the densest and busiest cells and the timing hot
 spot. They are placed between a VDD and a VSS bump at a local density no
-higher than the average outside the macros (about 45%), with twice the M5 to
-M7 strap density above them. The region spans the east region and is split
+higher than the average outside the macros (about 45%). The M5 to M7 straps
+above them stand at the core's pitch (2.7 um on M5 and M6, 5.4 um on M7),
+like those elsewhere, and the IR limit is met with them. The region spans
+the east region and is split
 by an 8 um band that carries the bank array's row gap across it, so that the
 clock tree's branches can run in that band (section 12); the two boxes hold
 the area that the average density needs. The band is blocked during global
@@ -583,22 +585,46 @@ before its timing repair: a BUFx2 in front of each local driver whose
 registers are more than 10 ps early, in up to two rounds, each routed
 incrementally.
 
-In shift mode one clock drives both ports, and the fabric tree's insertion is
-about 100 ps below the core tree's. The bridge's crossings and the fabric
-outputs then miss hold by up to 90 ps in that mode, although the functional
-mode treats them as asynchronous. Hold is therefore repaired once more after
-the tree, with the shift constraints and a margin of 20 ps, in a session of
-its own, because OpenSTA can't hold both modes at once.
+In shift mode one clock drives both ports. The fabric tree serves few
+registers and is about 140 ps shorter than the core tree, and every path
+between the two would pay for that skew with hold buffers. The tree stage
+therefore puts BUFx2 stages in front of the fabric root buffer, in the north
+strip, until the fabric tree's mean arrival at SS is within 10 ps of the core
+tree's. The stage stops with an error if six rounds of stages do not bring it
+there. Hold in shift mode is then repaired once more, on the tree's
+database, with the shift constraints and a margin of 15 ps, the functional
+repair's, in a session of its own because OpenSTA can't hold both modes at
+once.
 
 12.1 Repair after routing
 -------------------------
 
-Extracted wires cost the worst setup paths about 70 ps more than the
-global-route estimate. Global-route repair therefore keeps 40 ps of setup
-margin and 20 ps of slew margin, and every data port gets its own buffer
-before global routing. On the routed database only threshold-voltage swaps
-are made, since an LVT cell and its SLVT twin share their layout and need no
-new wires. The stage stops if the repair makes any other change.
+The global-route estimate reads the extracted wires too kindly. Against the
+route stage's extraction of the build of commit 41ce2f4 its wire capacitance
+was 14% short on nets above 5 fF. Every data port gets its own buffer before
+global routing. The global-route stage then repairs slews and loads with
+margins of 20% and 10%, and setup with a margin of 30 ps, on an estimate
+whose signal-layer capacitance is raised by 15%. Hold is repaired with a
+margin of 15 ps on the plain estimate, which is the pessimistic one for hold,
+and setup once more on the raised one.
+
+The routed database then goes through two repair rounds on its extracted
+wires, one for each mode, since OpenSTA cannot hold both modes in one
+session. The functional round (stage eco_func) repairs setup with a margin
+of 5 ps by sizing, threshold-voltage swaps and buffers, then hold with a
+margin of 5 ps, and then slews and loads, first by sizing up the driver of
+each failing net and then by a repeater in front of the loads that still
+fail. The shift round (eco_shift) repairs hold alone. Hold endpoints that
+the repair leaves below 2 ps get a buffer in front of their pin. Each round
+legalizes the new and resized cells with every other cell locked, removes
+the wires of the nets whose pins changed or moved, routes them again by
+incremental global and detailed routing, and extracts the result. The clock
+tree is left as built.
+
+The last stage (eco) makes threshold-voltage swaps alone, with a setup margin
+of 5 ps, because an LVT cell and its SLVT twin share their layout and need no
+new wires. Flops stay LVT. The stage stops if the repair adds or removes a
+cell or makes any change other than such a swap.
 
 =============
 13. Sizing
