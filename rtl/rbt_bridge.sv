@@ -30,6 +30,7 @@ module rbt_bridge (
 );
 
   logic        core_reset_capture_q;
+  logic        core_reset_seen_q;
   logic        request_toggle_q;
   logic        fabric_busy_q;
   logic        acknowledge_sync;
@@ -39,6 +40,8 @@ module rbt_bridge (
   logic [31:0] held_wdata_q;
 
   logic        fabric_ready;
+  logic        reset_seen_sync;
+  logic        reset_seen_q;
   logic        request_sync;
   logic        request_pending;
   logic        acknowledge_toggle_q;
@@ -85,6 +88,17 @@ module rbt_bridge (
     .d     (acknowledge_toggle_q),
     .q     (acknowledge_sync)
   );
+
+  // High from the edge at which the request toggle is cleared for a core
+  // reset, or during a fabric reset, until the fabric side sees the core
+  // out of reset
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      core_reset_seen_q <= 1'b1;
+    end else begin
+      core_reset_seen_q <= !core_ready;
+    end
+  end
 
   // Request toggle
   always_ff @(posedge fabric_clk) begin
@@ -145,6 +159,16 @@ module rbt_bridge (
     .q     (request_sync)
   );
 
+  // Fabric side's view of the core reset, back on the core clock
+  rbt_sync #(
+    .STAGES (3)
+  ) u_reset_seen_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (core_reset_seen_q),
+    .q     (reset_seen_sync)
+  );
+
   assign request_pending = fabric_ready && armed_q && !core_busy_q && (request_sync != acknowledge_toggle_q);
 
   // Register access and acknowledge toggle
@@ -152,6 +176,7 @@ module rbt_bridge (
     if (!core_rst_n) begin
       reg_req_q            <= 1'b0;
       core_busy_q          <= 1'b0;
+      reset_seen_q         <= 1'b0;
       armed_q              <= 1'b0;
       abort_q              <= 1'b0;
       acknowledge_toggle_q <= 1'b0;
@@ -159,9 +184,16 @@ module rbt_bridge (
       reg_req_q <= request_pending;
 
       // A core reset can end before the fabric side has seen it and cleared
-      // its request toggle. Requests therefore wait until the toggles first
-      // agree, so the access held from before the reset is not performed.
-      if (request_sync == acknowledge_toggle_q) begin
+      // its request toggle, and a toggle seen then is no request. Requests
+      // are therefore taken only once the fabric side has shown that it saw
+      // this reset and then saw the core out of it. That happens at least
+      // one fabric edge after the toggle was cleared, so by then the toggle
+      // synchronizer, no longer than this one, shows only accesses made
+      // after the reset.
+      if (reset_seen_sync) begin
+        reset_seen_q <= 1'b1;
+      end
+      if (reset_seen_q && !reset_seen_sync) begin
         armed_q <= 1'b1;
       end
 

@@ -87,13 +87,19 @@ reason = "reserved fields of the notification and acknowledgment formats, AHB wr
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bridge.acknowledge_toggle_q", "u_bridge.request_toggle_q"]
-reason = "request and acknowledgment toggles of the register bridge"
+from   = ["u_bridge.acknowledge_toggle_q", "u_bridge.request_toggle_q", "u_bridge.core_reset_seen_q"]
+reason = "request and acknowledgment toggles of the register bridge, and the fabric side's view of the core reset, which the core waits for after its reset"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_reset.stage_q[1]", "u_fabric_reset.stage_q[1]"]
 reason = "each domain's internal reset reaches the other through a plain two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_bridge.core_reset_capture_q"]
+reason = "the core reset pin clears the first flop of the fabric side's core reset crossing, so that a pulse shorter than a fabric cycle is seen; that flop samples the internal core reset and two plain flops follow it"
 
 [[crossing]]
 scheme = "other"
