@@ -45,9 +45,14 @@ DR-06  an acknowledgment sent before a   critical  reset number carried by every
        epoch and releases a barrier                planned restart flag, see R2-3)
        before its flush
 DR-07  after an odd number of AHB        high      either reset clears both toggles,       test=core_reset,
-       accesses a reset of one domain              each side sees the other's reset,       test=fabric_reset
-       replays the last access or                  core registers answer ERROR until
-       starts a phantom one                        the core is seen out of reset
+       accesses a reset of one domain              each side sees the other's reset,       test=fabric_reset;
+       replays the last access or                  core registers answer ERROR until       a core reset
+       starts a phantom one                        the core is seen out of reset; the      shorter than a
+                                                   core reset pin clears the fabric        fabric cycle:
+                                                   side's first crossing flop, and after   test=core_reset,
+                                                   a core reset the core takes requests    short core resets
+                                                   only once the fabric side has shown
+                                                   that it saw the reset
 DR-08  a bank row needs 92.9 um of 91,   high      16 um channels holding the bank         floorplan check
        and the 6 um channels are 65%               registers and hold buffers, array at
        full before any logic                       x 22 to 129 and y 18 to 114,

@@ -258,10 +258,12 @@ buffer. It never depends on valid in the same cycle, and no beat taken while
 it was high is lost.
 
 * ``cmd_ready`` falls when the barrier queue is full. This happens only when
-  the scoreboard is full or the lookups are held by a stall of section 6.3.
+  the scoreboard is full, the lookups are held by a stall of section 6.3, or
+  a record read holds allocation back for a cycle (section 8.5).
 * ``be_wn_ready`` falls when the four-entry notification queue cannot take
-  two more notifications. In a stream without bank conflicts it stays high
-  once the stream has run for 256 cycles after an idle cycle.
+  two more notifications. In a stream without bank conflicts and without
+  table reads it stays high once the stream has run for 256 cycles after an
+  idle cycle.
 * ``l2_ack_ready`` and the three ``d2d_ackK_ready`` are high whenever the
   core is out of reset and the clearing sweep has ended.
 
@@ -532,7 +534,9 @@ t + 4. Lookups and notifications always write back. A scrub uses its bank in
 cycle t + 4 only when it writes. A debug read uses one slot and never writes.
 In each cycle the slot of a bank goes first to a write-back, then to an
 urgent scrub, then to notifications and lookups in their order, then to a
-debug read, and last to a scrub that is not urgent.
+debug read, and last to a scrub that is not urgent. A debug read that has
+waited 15 cycles after the clearing sweep goes ahead of notifications and
+lookups: none is granted on its bank until the read has its slot.
 
 A stream has no bank conflicts when, in every cycle t, the lookup and the
 notification granted in t and those granted in t - 4 use four different banks.
@@ -555,7 +559,10 @@ The tracker holds back work only for these causes:
 * a full scoreboard (STATUS[4]),
 * a full release queue, which follows ``disp_ready`` low (counter 12),
 * the alias limit (counter 10),
-* a full L2 request queue or no die-to-die credit (counter 11).
+* a full L2 request queue or no die-to-die credit (counter 11),
+* a debug read that has waited 15 cycles: a table read holds lookups and
+  notifications off its bank (counter 9, section 6.2), and a record read
+  holds allocation back for one cycle (section 8.5).
 
 ==========================
 7. Throughput and latency
@@ -609,9 +616,13 @@ the first. The ERROR cases are listed below.
 
 ID and BRIDGE are fabric registers and answer with no wait states. Every
 other register is a core register, reached through a handshake bridge with
-wait states. Their number is not fixed, and a table read waits for a bank
-slot. A write to a read-only register is ignored and answered OKAY, except
-that a write to a counter clears it. ``ahb_hrdata`` is meaningful only in the
+wait states. Their number follows the two clocks and the traffic, and it is
+bounded under any traffic. At the nominal periods (core 1.176 ns, fabric
+2.0 ns) a core register access, a table or record read included, ends within
+40 fabric cycles of its address phase, except that a table read issued
+during the clearing sweep also waits for the sweep to end (section 8.5). A
+write to a read-only register is ignored and answered OKAY, except that a
+write to a counter clears it. ``ahb_hrdata`` is meaningful only in the
 last cycle of an OKAY read.
 
 8.2 Register map
@@ -717,10 +728,14 @@ Counter  Counts
 A read of TABLE_LO reads the surface at TABLE_INDEX through a debug slot of
 its bank and returns row[31:0], and it latches row[63:32] for TABLE_HI. It
 sees every write of an access granted before it. A table read issued during
-the clearing sweep waits until the sweep has ended.
+the clearing sweep waits until the sweep has ended. After the sweep it takes
+a free slot of its bank, and once it has waited 15 cycles it goes ahead of
+notifications and lookups (section 6.2).
 
 A read of RECORD0 reads the barrier record of the entry at ENTRY_INDEX and
-latches the surfaces for RECORD1 to RECORD4. The record is written when the
+latches the surfaces for RECORD1 to RECORD4. The read takes the record
+memories in a cycle without allocation, and one that has waited 15 cycles
+holds allocation back for one cycle. The record is written when the
 entry is allocated and holds the tag, the count as used (8 for a count above
 8) and all eight surface numbers as they arrived. It keeps its content until
 the entry is allocated again. The record is stored as 112 bits with the tag at
@@ -765,10 +780,11 @@ presented in the first cycle of ready high is taken.
 
 The fabric side keeps running. Accesses to ID and BRIDGE are served. BRIDGE[0]
 falls within four fabric cycles of the core reset asserting and rises within
-four fabric cycles of the end of the internal core reset. A core register
-access gets ERROR while BRIDGE[0] is 0. An access that the core had not
-performed when the core reset asserted ends with ERROR. One that it had
-performed ends with OKAY or ERROR. Core registers can be read during the
+four fabric cycles of the end of the internal core reset, for a core reset of
+any length. A core register access gets ERROR while BRIDGE[0] is 0. An access
+that the core had not performed when the core reset asserted ends with ERROR.
+One that it had performed ends with OKAY or ERROR. No access made before a
+core reset is performed after it. Core registers can be read during the
 sweep.
 
 Acknowledgments of requests sent before the reset carry the old reset number
@@ -793,7 +809,9 @@ Only one access is captured, because ``ahb_hreadyout`` is low after the
 capture. From edge 3 on, ID and BRIDGE are served normally. A core register
 access with its address phase at edges 3 to 6 may be answered ERROR while
 BRIDGE[0] recovers, and from edge 7 on it is served when the core is out of
-reset.
+reset. A read that the fabric reset abandoned may still be waiting in the
+core, so at the nominal periods the first such access ends within 64 fabric
+cycles of its address phase, and later ones within the 40 of section 8.1.
 
 9.4 Both resets
 ---------------
@@ -823,12 +841,15 @@ four acknowledgments in one cycle                all taken, each link its own di
 acknowledgment and request event for one die     the window uses ``cur`` before the event
 in one cycle
 allocation and a debug record read               the allocation goes first, the read waits
-                                                 for a cycle without allocation
+                                                 for a cycle without allocation; after 15
+                                                 cycles the read holds allocation back for
+                                                 one cycle
 selection and reallocation of one entry          an entry freed in cycle 3 is allocated in
                                                  cycle 4 at the earliest
 AHB table read and traffic on one bank           the read gets a slot after write-backs,
-                                                 urgent scrub and traffic, and sees every
-                                                 write granted before it
+                                                 urgent scrub and traffic; after 15 cycles
+                                                 it goes ahead of the traffic; it sees
+                                                 every write granted before it
 scrub and traffic on one row                     in grant order, and the scrub only clears
                                                  covered bits
 credit returned in the cycle of a send           both counted

@@ -144,7 +144,15 @@ changes and debug reads never write.
 
 The scheduler in ``rbt_lookup`` decides the slot of each bank in every cycle.
 The priority is a write-back, an urgent scrub, notifications and lookups in
-their order, a debug read, and a scrub that is not urgent. A notification
+their order, a debug read, and a scrub that is not urgent. A debug read that
+has waited 15 cycles after the sweep keeps notifications and lookups off its
+bank until it is granted, so traffic in every free slot cannot hold the AHB
+bus in wait states. The bank then has at most a few write-backs and urgent
+scrubs ahead of the read, because an urgent scrub takes no two slots in a
+row and each write-back follows a grant four cycles earlier. The record
+memories are shared in the same way: a record read takes them in a cycle
+without allocation, and one that has waited 15 cycles holds allocation back
+for one cycle. A notification
 takes an order number when it is taken at its port, and a barrier takes one
 when its scoreboard entry is allocated. A notification taken in the same
 cycle as an allocation gets the older number. The order rules as seen at the
@@ -349,14 +357,33 @@ acknowledge toggle (core to fabric). The address, write data and write flag
 are held stable in a bus register while the toggles cross, and this held bus
 is never cleared.
 
-Each side takes the other domain's internal reset through two plain flops on
-its own clock, used synchronously, including assertion. The request toggle's
+The core takes the internal fabric reset through two plain flops on its own
+clock, used synchronously, including assertion. The request toggle's
 synchronizer has three flops, one more than that reset path, so a fabric
-reset reaches the core before the toggle change that it causes. Either reset
-clears both toggles. A fabric reset therefore cannot start a phantom access
-in the core, and a core reset ends a waiting access with ERROR on the fabric
+reset reaches the core before the toggle change that it causes, and a fabric
+reset cannot start a phantom access in the core.
+
+The fabric side takes the core reset through three flops. The first is
+cleared by the ``core_rst_n`` pin, so a pulse shorter than a fabric cycle is
+still seen, and it then samples the internal core reset, so the fabric side
+is released only after the core. Two plain flops follow it, because the clear
+changes the first flop between clock edges. The acknowledge toggle's
+synchronizer also has three flops, and the core clears that toggle at least
+one core edge before its internal reset ends, so the fabric side never sees
+the old toggle once the core is shown out of reset. Either reset clears both
+toggles, and a core reset ends a waiting access with ERROR on the fabric
 side. The fabric side answers ERROR to core registers until the core reset
 crossing shows the core out of reset, which BRIDGE[0] reports.
+
+A core reset can end before the fabric side has cleared its request toggle,
+and the core would then see the toggle of the last access as a new request.
+The fabric side therefore holds a flag high from the edge at which it clears
+its request toggle for a core reset (or during a fabric reset) until it sees
+the core out of reset, and the core takes it through three flops. After its
+reset the core takes no request until it has seen the flag rise and fall,
+which is at least one fabric edge after the toggle was cleared. The access
+held from before the reset is thus neither performed again nor taken for the
+next access.
 
 An address phase that completes in the two cycles in which the internal
 fabric reset is still asserted after the pin rises would be lost but answered
@@ -379,8 +406,9 @@ synchronizer (three stages)
 first stage of the acknowledge toggle         fabric    1
 synchronizer
 first stage of the fabric reset crossing      core      1
-first stage of the core reset crossing        fabric    1
-(also feeds BRIDGE[0])
+first stage of the fabric side's reset flag   core      1
+first two stages of the core reset crossing   fabric    2
+(the first cleared by ``core_rst_n``)
 ============================================  ========  ==================
 
 =================
