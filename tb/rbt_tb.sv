@@ -867,6 +867,7 @@ module rbt_tb;
   bit            ahb_data_busy    = 1'b0;
   bit            ahb_data_idle    = 1'b0;
   int            ahb_wait_states  = 0;
+  int            ahb_wait_limit   = 600;
   int            ahb_next_id      = 0;
   bit            ahb_pipeline     = 1'b0;
   bit            ahb_raw          = 1'b0;
@@ -875,6 +876,9 @@ module rbt_tb;
   bit            ahb_aborted[int];
   bit [31:0]     ahb_rdata[int];
   longint        ahb_done_cycle[int];
+  longint        ahb_done_fabric[int];
+  longint        ahb_address_cycle[int];
+  longint        ahb_address_fabric[int];
 
   function automatic void ahb_finish(int id, bit error, bit aborted, bit [31:0] data);
     ahb_done[id] = 1'b1;
@@ -882,6 +886,7 @@ module rbt_tb;
     ahb_aborted[id] = aborted;
     ahb_rdata[id] = data;
     ahb_done_cycle[id] = cycle;
+    ahb_done_fabric[id] = fabric_cycle;
   endfunction
 
   function automatic void fabric_step();
@@ -941,6 +946,8 @@ module rbt_tb;
       ahb_data_idle = 1'b0;
       if (ahb_address_busy) begin
         ahb_address_busy = 1'b0;
+        ahb_address_cycle[ahb_address_phase.id] = cycle;
+        ahb_address_fabric[ahb_address_phase.id] = fabric_cycle;
         if (ahb_address_phase.select) begin
           ahb_data_phase = ahb_address_phase;
           ahb_data_busy = 1'b1;
@@ -954,8 +961,9 @@ module rbt_tb;
       ahb_wait_states++;
       if (ahb_data_idle)
         model.fail(cycle, "ahb: IDLE or BUSY transfer got a wait state");
-      if (ahb_wait_states > 600) begin
-        model.fail(cycle, $sformatf("ahb: transfer to %03h held for 600 wait states", ahb_data_phase.address));
+      if (ahb_wait_states > ahb_wait_limit) begin
+        model.fail(cycle, $sformatf("ahb: transfer to %03h held for %0d wait states", ahb_data_phase.address,
+                                    ahb_wait_limit));
         ahb_finish(ahb_data_phase.id, 1'b1, 1'b1, '0);
         ahb_data_busy = 1'b0;
       end
@@ -1032,6 +1040,31 @@ module rbt_tb;
     ahb_access(write, address, 32'h0, size, data, error);
     if (!error)
       model.fail(cycle, $sformatf("ahb: %s at %03h answered OKAY, expected ERROR", what, address));
+  endtask
+
+  // fabric cycles from the address phase of a transfer to its answer
+  int largest_wait = 0;
+
+  function automatic void check_wait(int id, int bound, string what);
+    int waited;
+    waited = int'(ahb_done_fabric[id] - ahb_address_fabric[id]);
+    if (waited > largest_wait)
+      largest_wait = waited;
+    if (bound > 0 && waited > bound)
+      model.fail(cycle, $sformatf("ahb: %s answered %0d fabric cycles after its address phase, bound %0d", what,
+                                  waited, bound));
+  endfunction
+
+  task automatic ahb_bounded(input bit write, input bit [11:0] address, input bit [31:0] wdata, input int bound,
+                             input string what, output bit [31:0] data, output bit error);
+    bit aborted;
+    int id;
+    id = ahb_submit(write, address, wdata, 3'd2, 2'd2, 1'b1, 1'b0);
+    ahb_wait(id, data, error, aborted);
+    if (aborted)
+      model.fail(cycle, $sformatf("ahb: %s cut by a fabric reset", what));
+    else
+      check_wait(id, bound, what);
   endtask
 
   // ===========================================================================
@@ -1519,6 +1552,83 @@ module rbt_tb;
                                   surface, row, expected, mask));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Register access bounds
+  // ---------------------------------------------------------------------------
+
+  localparam int ACCESS_BOUND       = 40;
+  localparam int ACCESS_BOUND_RESET = 64;
+
+  // one surface of the bank, touched only early in the stream
+  localparam bit [7:0] MARKED_ROW  = 8'h9e;
+  localparam int       MARKED_AT   = 100;
+
+  bit [19:0] stream_tags[$];
+  bit [19:0] marked_tag;
+  longint    marked_notified_at;
+
+  // A HOST_READ lookup and a first read for every cycle, all on one bank,
+  // which keeps every slot of that bank busy. The marked surface gets first
+  // reads by dies 1, 3 and 1 and then one lookup, and no other access.
+  task automatic push_bank_stream(int count, int bank);
+    longint notify_base;
+    stream_tags.delete();
+    notify_base = notifications_taken;
+    for (int i = 0; i < count; i++) begin
+      bit [19:0] tag;
+      int row;
+      tag = next_tag();
+      do
+        row = random_range(0, 255);
+      while (row == int'(MARKED_ROW));
+      if (i == MARKED_AT) begin
+        push_single(tag, {MARKED_ROW, 3'(bank)}, HOST_READ, 0);
+        marked_tag = tag;
+      end else begin
+        push_single(tag, {8'(row), 3'(bank)}, HOST_READ, 0);
+      end
+      stream_tags.push_back(tag);
+
+      do
+        row = random_range(0, 255);
+      while (row == int'(MARKED_ROW));
+      if (i == 10 || i == 30)
+        push_notify({MARKED_ROW, 3'(bank)}, 1, 1'b1, 0);
+      else if (i == 20)
+        push_notify({MARKED_ROW, 3'(bank)}, 3, 1'b1, 0);
+      else
+        push_notify({8'(row), 3'(bank)}, random_range(0, 3), 1'b1, 0);
+    end
+
+    // cycle in which the last first read of the marked surface is taken
+    marked_notified_at = -1;
+    fork
+      begin
+        while (notifications_taken < notify_base + 31)
+          @(core_tick);
+        marked_notified_at = cycle;
+      end
+    join_none
+  endtask
+
+  // row of the marked surface once its accesses are done, from a clear row
+  function automatic row_t marked_row();
+    row_t row;
+    int cur[DIES];
+    int done[DIES];
+    bit [3:0] waits;
+    bit [3:0] needs;
+    bit [3:0] invalidates;
+    for (int d = 0; d < DIES; d++) begin
+      cur[d] = 1;
+      done[d] = 0;
+    end
+    row = row_notify('0, 1, 1'b1, 1);
+    row = row_notify(row, 3, 1'b1, 1);
+    row = row_notify(row, 1, 1'b1, 1);
+    return row_lookup(row, HOST_READ, cur, done, waits, needs, invalidates);
+  endfunction
+
   // ===========================================================================
   // +test=workload
   // ===========================================================================
@@ -1847,6 +1957,61 @@ module rbt_tb;
   // +test=fabric_reset
   // ===========================================================================
 
+  // A fabric reset abandons a table read that waits for its bank slot, and a
+  // write follows 20 cycles after the reset while the bank stays busy.
+  task automatic fabric_reset_in_table_read();
+    localparam int STREAM = 1000;
+    localparam int BANK   = 6;
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    int id;
+    int edge_number;
+    int waited;
+    longint released_at;
+
+    largest_wait = 0;
+    ahb_wait_limit = 8 * STREAM;
+    push_bank_stream(STREAM, BANK);
+    wait_cycles(100);
+    ahb_bounded(1'b1, A_TABLE_INDEX, {MARKED_ROW, 3'(BANK)}, ACCESS_BOUND, "TABLE_INDEX write in bank traffic", data,
+                error);
+
+    // reset after two wait states of the read
+    id = ahb_submit(1'b0, A_TABLE_LO, '0, 3'd2, 2'd2, 1'b1, 1'b0);
+    while (!ahb_done.exists(id) && !(ahb_data_busy && ahb_data_phase.id == id && ahb_wait_states >= 2))
+      @(fabric_tick);
+    fabric_reset_assert(0.3);
+    ahb_wait(id, data, error, aborted);
+    if (!aborted)
+      model.fail(cycle, "bank traffic: the TABLE_LO read was answered before the fabric reset could abandon it");
+    repeat (6) @(posedge core_clk);
+    fabric_reset_release(0.3);
+    released_at = fabric_cycle;
+
+    // write, then read back
+    repeat (20) @(posedge core_clk);
+    id = ahb_submit(1'b1, A_TABLE_INDEX, 32'h1d6, 3'd2, 2'd2, 1'b1, 1'b0);
+    ahb_wait(id, data, error, aborted);
+    edge_number = int'(ahb_address_fabric[id] - released_at);
+    if (edge_number < 7)
+      model.fail(cycle, $sformatf("bank traffic: TABLE_INDEX write at fabric edge %0d after the reset, meant 7 or later",
+                                  edge_number));
+    check_wait(id, ACCESS_BOUND_RESET, $sformatf("TABLE_INDEX write at fabric edge %0d after a fabric reset", edge_number));
+    waited = int'(ahb_done_fabric[id] - ahb_address_fabric[id]);
+    if (error)
+      model.fail(cycle, $sformatf("bank traffic: TABLE_INDEX write at fabric edge %0d after a fabric reset answered ERROR",
+                                  edge_number));
+    ahb_bounded(1'b0, A_TABLE_INDEX, '0, ACCESS_BOUND_RESET, "TABLE_INDEX read after a fabric reset", data, error);
+    if (error || data != 32'h1d6)
+      model.fail(cycle, $sformatf("bank traffic: TABLE_INDEX reads %03h (error %0d) after a write of 1d6", data, error));
+    $display("INFO fabric_reset: write at fabric edge %0d after a fabric reset in bank traffic waited %0d fabric cycles, largest wait %0d",
+             edge_number, waited, largest_wait);
+    wait_notified(8 * STREAM);
+    wait_all_released(8 * STREAM);
+    ahb_wait_limit = 600;
+  endtask
+
   task automatic test_fabric_reset();
     bit [31:0] data;
     bit error;
@@ -1949,6 +2114,10 @@ module rbt_tb;
       ahb_expect(A_TABLE_INDEX, index, 32'hffff_ffff, "TABLE_INDEX after a write at edge 2");
     end
     wait_cycles(500);
+
+    // a table read abandoned in bank traffic
+    drain(6000);
+    fabric_reset_in_table_read();
     finish_test();
   endtask
 
@@ -2819,6 +2988,155 @@ module rbt_tb;
   // +test=ahb
   // ===========================================================================
 
+  // A barrier in every cycle from the first ready cycle after a core reset,
+  // so that an entry is allocated in every cycle, and a record read 300
+  // cycles into the stream.
+  task automatic record_read_in_stream();
+    localparam int STREAM = 8000;
+    localparam int ENTRY  = 2;
+    bit [7:0][10:0] surface;
+    bit [7:0][1:0]  target;
+    bit [31:0] words[5];
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    bit found;
+    int id;
+    int waited;
+    int holders[$];
+    longint first;
+    longint address_at;
+    longint answer_at;
+
+    // the stream waits at cmd_* during the reset
+    largest_wait = 0;
+    ahb_wait_limit = 3 * STREAM;
+    core_reset_assert(0.3);
+    stream_tags.delete();
+    for (int i = 0; i < STREAM; i++) begin
+      bit [19:0] tag;
+      tag = next_tag();
+      for (int k = 0; k < SLOTS; k++) begin
+        surface[k] = 11'(random_word());
+        target[k] = 2'(random_word());
+      end
+      surface[0] = {8'(random_word()), 3'(lookup_banks[i % 8])};
+      target[0] = HOST_READ;
+      push_barrier(tag, chance(50) ? 1 : 0, surface, target, 0);
+      stream_tags.push_back(tag);
+    end
+    repeat (12) @(posedge core_clk);
+    core_reset_release(0.3);
+    wait_taken(stream_tags[0], 400);
+    first = taken_cycle[stream_tags[0]];
+
+    // entry index, then the record
+    while (cycle < first + 250)
+      @(core_tick);
+    ahb_bounded(1'b1, A_ENTRY_INDEX, ENTRY, ACCESS_BOUND, "ENTRY_INDEX write in an allocation stream", data, error);
+    if (error)
+      model.fail(cycle, "ENTRY_INDEX write in an allocation stream answered ERROR");
+    while (cycle < first + 300)
+      @(core_tick);
+    id = ahb_submit(1'b0, A_RECORD, '0, 3'd2, 2'd2, 1'b1, 1'b0);
+    ahb_wait(id, words[0], error, aborted);
+    check_wait(id, ACCESS_BOUND, "RECORD0 read in an allocation stream");
+    waited = int'(ahb_done_fabric[id] - ahb_address_fabric[id]);
+    address_at = ahb_address_cycle[id];
+    answer_at = ahb_done_cycle[id];
+    if (error)
+      model.fail(cycle, "RECORD0 read in an allocation stream answered ERROR");
+    for (int k = 1; k < 5; k++)
+      ahb_bounded(1'b0, A_RECORD + 12'(4 * k), '0, ACCESS_BOUND, $sformatf("RECORD%0d read in an allocation stream", k),
+                  words[k], error);
+    wait_all_released(2 * STREAM);
+
+    // one barrier taken per cycle
+    for (int i = 1; i < STREAM; i++) begin
+      if (!taken_cycle.exists(stream_tags[i]) || taken_cycle[stream_tags[i]] != first + i) begin
+        model.fail(cycle, $sformatf("allocation stream: barrier %0d not taken %0d cycles after the first", i, i));
+        break;
+      end
+    end
+
+    // The read may be performed anywhere between its address phase and its
+    // answer, so the record of every barrier that held the entry in that
+    // time is accepted. Two cycles of margin cover the sampling points.
+    foreach (stream_tags[i])
+      if (release_entry.exists(stream_tags[i]) && release_entry[stream_tags[i]] == ENTRY)
+        holders.push_back(i);
+    found = 1'b0;
+    foreach (holders[n]) begin
+      bit [19:0] tag;
+      tag = stream_tags[holders[n]];
+      if (taken_cycle[tag] > answer_at + 2)
+        break;
+      if (n + 1 < holders.size() && release_cycle[stream_tags[holders[n + 1]]] < address_at - 2)
+        continue;
+      if (words[0] == record_word(taken_beat[tag], 0)) begin
+        found = 1'b1;
+        for (int k = 1; k < 5; k++)
+          if (words[k] != record_word(taken_beat[tag], k))
+            model.fail(cycle, $sformatf("allocation stream: RECORD%0d reads %08h, expected %08h for tag %05h", k,
+                                        words[k], record_word(taken_beat[tag], k), tag));
+        break;
+      end
+    end
+    if (!found)
+      model.fail(cycle, $sformatf("allocation stream: RECORD0 reads %08h, the record of no barrier that held entry %0d between cycles %0d and %0d",
+                                  words[0], ENTRY, address_at, answer_at));
+    $display("INFO ahb: record read in an allocation stream waited %0d fabric cycles, largest wait %0d, %0d barriers held entry %0d",
+             waited, largest_wait, holders.size(), ENTRY);
+    ahb_wait_limit = 600;
+  endtask
+
+  // A table read of the marked surface while every slot of its bank is taken
+  // by lookups and notifications
+  task automatic table_read_in_stream();
+    localparam int STREAM = 6000;
+    localparam int BANK   = 6;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    int id;
+    int waited;
+    longint address_at;
+    row_t expected;
+
+    largest_wait = 0;
+    ahb_wait_limit = 8 * STREAM;
+    push_bank_stream(STREAM, BANK);
+    wait_released(marked_tag, 2000);
+    wait_cycles(200);
+    ahb_bounded(1'b1, A_TABLE_INDEX, {MARKED_ROW, 3'(BANK)}, ACCESS_BOUND, "TABLE_INDEX write in bank traffic", data,
+                error);
+    id = ahb_submit(1'b0, A_TABLE_LO, '0, 3'd2, 2'd2, 1'b1, 1'b0);
+    ahb_wait(id, low, error, aborted);
+    check_wait(id, ACCESS_BOUND, "TABLE_LO read in bank traffic");
+    waited = int'(ahb_done_fabric[id] - ahb_address_fabric[id]);
+    address_at = ahb_address_cycle[id];
+    if (error)
+      model.fail(cycle, "TABLE_LO read in bank traffic answered ERROR");
+    ahb_bounded(1'b0, A_TABLE_HI, '0, ACCESS_BOUND, "TABLE_HI read in bank traffic", high, error);
+    wait_notified(8 * STREAM);
+    wait_all_released(8 * STREAM);
+
+    // The first reads are older than the lookup, which was done before the
+    // release, and the release came before the read.
+    expected = marked_row();
+    if (marked_notified_at < 0 || marked_notified_at > taken_cycle[marked_tag] || !released(marked_tag) ||
+        release_cycle[marked_tag] > address_at - 2)
+      model.fail(cycle, $sformatf("bank traffic: marked surface not settled before the table read (notified %0d, taken %0d, read %0d)",
+                                  marked_notified_at, taken_cycle[marked_tag], address_at));
+    else if ({high, low} != expected)
+      model.fail(cycle, $sformatf("bank traffic: row of surface %03h reads %016h, expected %016h",
+                                  {MARKED_ROW, 3'(BANK)}, {high, low}, expected));
+    $display("INFO ahb: table read in bank traffic waited %0d fabric cycles, largest wait %0d", waited, largest_wait);
+    ahb_wait_limit = 600;
+  endtask
+
   task automatic test_ahb();
     bit [31:0] data;
     bit error;
@@ -2834,7 +3152,7 @@ module rbt_tb;
     int done[DIES];
     int s;
     start(3, 11);
-    cycle_limit = 30000;
+    cycle_limit = 60000;
 
     // fabric registers, one at a time and back to back
     ahb_expect(A_ID, ID_VALUE, 32'hffff_ffff, "ID");
@@ -2992,6 +3310,11 @@ module rbt_tb;
     join_none
     wait_cycles(1500);
     stop_ahb_loop();
+
+    // debug reads against allocation and bank traffic
+    drain(6000);
+    record_read_in_stream();
+    table_read_in_stream();
     finish_test();
   endtask
 
