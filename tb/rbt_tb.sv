@@ -1110,11 +1110,10 @@ module rbt_tb;
 
   // resets change between clock edges; the phase is known at run time
   /* verilator lint_off ZERODLY */
-  task automatic core_reset_assert(real phase);
-    @(posedge core_clk);
-    #(phase * core_period);
+  // the cycle numbers are those of the sample before the next rising edge
+  task automatic core_reset_fall();
     core_rst_n = 1'b0;
-    core_reset_at = cycle + 1;
+    core_reset_at = core_clk ? cycle + 1 : cycle;
     #0.001;
     if (checks_on && (cmd_ready || be_wn_ready || disp_valid || l2_req_valid || d2d_req_valid || ack_ready != 4'b0))
       model.fail(cycle, "core port still ready or valid 1 ps after core_rst_n fell");
@@ -1123,19 +1122,41 @@ module rbt_tb;
     core_up = 1'b0;
   endtask
 
+  function automatic void core_reset_rise();
+    core_rst_n = 1'b1;
+    core_release_at = core_clk ? cycle + 1 : cycle;
+    credits = D2D_CREDITS;
+    resets_done++;
+  endfunction
+
+  task automatic core_reset_assert(real phase);
+    @(posedge core_clk);
+    #(phase * core_period);
+    core_reset_fall();
+  endtask
+
   task automatic core_reset_release(real phase);
     @(posedge core_clk);
     #(phase * core_period);
-    core_rst_n = 1'b1;
-    core_release_at = cycle + 1;
-    credits = D2D_CREDITS;
-    resets_done++;
+    core_reset_rise();
   endtask
 
   task automatic core_reset_pulse(int low_cycles, real phase);
     core_reset_assert(phase);
     repeat (low_cycles) @(posedge core_clk);
     core_reset_release(phase);
+  endtask
+
+  // width in core cycles, also below one cycle
+  longint glitch_rise_fabric = -1;
+
+  task automatic core_reset_glitch(real phase, real width);
+    @(posedge core_clk);
+    #(phase * core_period);
+    core_reset_fall();
+    #(width * core_period - 0.001);
+    core_reset_rise();
+    glitch_rise_fabric = fabric_cycle;
   endtask
 
   task automatic fabric_reset_assert(real phase);
@@ -1794,6 +1815,209 @@ module rbt_tb;
   // +test=core_reset
   // ===========================================================================
 
+  // both resets, released as at power-up
+  task automatic power_up();
+    fabric_reset_assert(0.3);
+    core_reset_assert(0.3);
+    repeat (4) @(posedge core_clk);
+    fabric_reset_release(0.3);
+    core_reset_release(0.25);
+    wait_core_up();
+    wait_bridge();
+  endtask
+
+  // Back-to-back BRIDGE reads across a short core reset. The transfer that
+  // follows is placed as soon as BRIDGE[0] reads 1 after a 0, or 16 fabric
+  // cycles after the pin rose when no 0 was read.
+  task automatic bridge_across_glitch(input real phase, input real width, input bit write, input bit [31:0] wdata,
+                                      output int follow, output bit seen_low);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    bit settled;
+    int current;
+    int queued;
+    seen_low = 1'b0;
+    settled = 1'b0;
+    glitch_rise_fabric = -1;
+    ahb_pipeline = 1'b1;
+    current = ahb_submit(1'b0, A_BRIDGE, '0, 3'd2, 2'd2, 1'b1, 1'b0);
+    queued = ahb_submit(1'b0, A_BRIDGE, '0, 3'd2, 2'd2, 1'b1, 1'b0);
+    fork
+      begin
+        wait_fabric(3);
+        core_reset_glitch(phase, width);
+      end
+    join_none
+    for (int reads = 0; reads < 200 && !settled; reads++) begin
+      ahb_wait(current, data, error, aborted);
+      if (error)
+        model.fail(cycle, "BRIDGE read answered ERROR");
+      if (!data[0])
+        seen_low = 1'b1;
+      else if (glitch_rise_fabric >= 0 && (seen_low || fabric_cycle > glitch_rise_fabric + 16))
+        settled = 1'b1;
+      if (!settled) begin
+        current = queued;
+        queued = ahb_submit(1'b0, A_BRIDGE, '0, 3'd2, 2'd2, 1'b1, 1'b0);
+      end
+    end
+    if (!settled)
+      model.fail(cycle, "BRIDGE[0] still 0 200 fabric cycles after a short core reset");
+    follow = ahb_submit(write, A_TABLE_INDEX, wdata, 3'd2, 2'd2, 1'b1, 1'b0);
+    ahb_wait(queued, data, error, aborted);
+    ahb_pipeline = 1'b0;
+  endtask
+
+  // After a power-up either one TABLE_LO read and a TABLE_INDEX write after
+  // the pulse, or three TABLE_INDEX writes and a read after the pulse
+  task automatic glitch_case(input bit write_after, input real phase, input real width, output string problem,
+                             output bit seen_low);
+    bit [31:0] data;
+    bit [31:0] index;
+    bit error;
+    bit index_error;
+    bit aborted;
+    int follow;
+    problem = "";
+    power_up();
+    if (write_after)
+      ahb_expect(A_TABLE_LO, 32'h0, 32'hffff_ffff, "TABLE_LO after power-up");
+    else
+      repeat (3) ahb_write(A_TABLE_INDEX, 32'h18f);
+    wait_cycles(20);
+    bridge_across_glitch(phase, width, write_after, 32'h253, follow, seen_low);
+    ahb_wait(follow, data, error, aborted);
+    check_wait(follow, 0, "");
+    if (write_after) begin
+      ahb_access(1'b0, A_TABLE_INDEX, '0, 3'd2, index, index_error);
+      if (index_error)
+        problem = "TABLE_INDEX read after the write answered ERROR";
+      else if (error)
+        problem = $sformatf("write of 253 answered ERROR after BRIDGE[0] read 1, TABLE_INDEX reads %03h", index);
+      else if (index != 32'h253)
+        problem = $sformatf("write of 253 answered OKAY, TABLE_INDEX then reads %03h", index);
+    end else begin
+      if (error)
+        problem = "TABLE_INDEX read answered ERROR after BRIDGE[0] read 1";
+      else if (data != 32'h0)
+        problem = $sformatf("TABLE_INDEX reads %03h after three writes of 18f and the reset, expected 000", data);
+    end
+  endtask
+
+  function automatic bit near_edge(real phase);
+    return phase < 0.05 || phase > 0.95 || (phase > 0.45 && phase < 0.55);
+  endfunction
+
+  // Core reset pulses from below one core cycle to three, each between
+  // clock edges
+  task automatic short_core_resets();
+    localparam int PULSES = 100;
+    real    periods[3] = '{2.0, 2.35, 3.66};
+    real    phases[5]  = '{0.65, 0.7, 0.2, 0.35, 0.3};
+    real    widths[5]  = '{0.2, 0.6, 1.5, 2.3, 3.0};
+    string  kinds[2]   = '{"write", "read"};
+    string  problem;
+    string  first[2];
+    int     problems[2];
+    int     unseen;
+    int     stale;
+    int     follow;
+    bit     seen_low;
+    bit     error;
+    bit     aborted;
+    bit [31:0] data;
+
+    // one pulse of 0.45 cycles at the nominal clocks
+    largest_wait = 0;
+    glitch_case(1'b1, 0.3, 0.45, problem, seen_low);
+    if (problem != "")
+      model.fail(cycle, {"write after a short core reset: ", problem});
+    if (!seen_low)
+      model.fail(cycle, "write after a short core reset: BRIDGE[0] read 1 throughout the pulse");
+    glitch_case(1'b0, 0.3, 0.45, problem, seen_low);
+    if (problem != "")
+      model.fail(cycle, {"read after a short core reset: ", problem});
+    if (!seen_low)
+      model.fail(cycle, "read after a short core reset: BRIDGE[0] read 1 throughout the pulse");
+    $display("INFO core_reset: pulse of 0.45 cycles at fabric 2.00 ns, largest wait after BRIDGE[0] rose %0d fabric cycles",
+             largest_wait);
+
+    // pulses up to three cycles at three fabric clocks
+    foreach (periods[p]) begin
+      fabric_period = periods[p];
+      wait_fabric(2);
+      problems = '{0, 0};
+      first = '{"", ""};
+      unseen = 0;
+      largest_wait = 0;
+      foreach (widths[w]) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          glitch_case(kind == 0, phases[w], widths[w], problem, seen_low);
+          if (problem != "") begin
+            $display("INFO core_reset: fabric %.2f ns, pulse of %.2f cycles at phase %.2f: %s", periods[p], widths[w],
+                     phases[w], problem);
+            if (problems[kind] == 0)
+              first[kind] = $sformatf("%.2f cycles (%s)", widths[w], problem);
+            problems[kind]++;
+          end
+          if (!seen_low) begin
+            $display("INFO core_reset: fabric %.2f ns, pulse of %.2f cycles at phase %.2f: BRIDGE[0] read 1 throughout",
+                     periods[p], widths[w], phases[w]);
+            unseen++;
+          end
+        end
+      end
+      for (int kind = 0; kind < 2; kind++)
+        if (problems[kind] > 0)
+          model.fail(cycle, $sformatf("short core resets at fabric %.2f ns: the %s after the reset failed for %0d of %0d pulses, first %s",
+                                      periods[p], kinds[kind], problems[kind], $size(widths), first[kind]));
+      if (unseen > 0)
+        model.fail(cycle, $sformatf("short core resets at fabric %.2f ns: BRIDGE[0] read 1 throughout %0d of %0d pulses",
+                                    periods[p], unseen, 2 * $size(widths)));
+      $display("INFO core_reset: pulses up to 3 cycles at fabric %.2f ns, largest wait after BRIDGE[0] rose %0d fabric cycles",
+               periods[p], largest_wait);
+    end
+    fabric_period = 2.0;
+    wait_fabric(2);
+
+    // BRIDGE[0] across pulses shorter than a cycle, each after one write
+    unseen = 0;
+    stale = 0;
+    for (int i = 0; i < PULSES; i++) begin
+      real phase;
+      real width;
+      real rise;
+      do begin
+        phase = 0.05 + 0.9 * real'(random_range(0, 999)) / 1000.0;
+        width = 0.1 + 0.85 * real'(random_range(0, 999)) / 1000.0;
+        rise = phase + width;
+        if (rise >= 1.0)
+          rise -= 1.0;
+      end while (near_edge(phase) || near_edge(rise));
+      ahb_write(A_TABLE_INDEX, 32'h100 + 32'(i));
+      bridge_across_glitch(phase, width, 1'b0, '0, follow, seen_low);
+      ahb_wait(follow, data, error, aborted);
+      if (!seen_low) begin
+        $display("INFO core_reset: pulse %0d of %.3f cycles at phase %.3f: BRIDGE[0] read 1 throughout", i, width, phase);
+        unseen++;
+      end
+      if (error || data != 32'h0) begin
+        $display("INFO core_reset: pulse %0d of %.3f cycles at phase %.3f: TABLE_INDEX reads %03h (error %0d) after it",
+                 i, width, phase, data, error);
+        stale++;
+      end
+      wait_core_up();
+    end
+    if (unseen > 0)
+      model.fail(cycle, $sformatf("BRIDGE[0] read 1 throughout %0d of %0d core reset pulses shorter than a cycle", unseen,
+                                  PULSES));
+    if (stale > 0)
+      model.fail(cycle, $sformatf("TABLE_INDEX not cleared or refused after %0d of %0d core reset pulses shorter than a cycle",
+                                  stale, PULSES));
+    $display("INFO core_reset: BRIDGE[0] read 0 across %0d of %0d pulses shorter than a cycle", PULSES - unseen, PULSES);
+  endtask
+
   task automatic test_core_reset();
     // BRIDGE[0] may take four fabric cycles to fall, and an access completing
     // within them may still be answered OKAY
@@ -1806,7 +2030,7 @@ module rbt_tb;
     int ids[12];
     bridge_lag = $rtoi(4.0 * fabric_period / core_period) + 2;
     start(3, 3);
-    cycle_limit = 40000;
+    cycle_limit = 100000;
     set_ack_delay(2, 6);
 
     // old acknowledgments carry the epochs that the restarted tracker uses first
@@ -1950,6 +2174,10 @@ module rbt_tb;
       wait_bridge();
       wait_cycles(100);
     end
+
+    // short core resets after a power-up, with the core ports idle
+    drain(6000);
+    short_core_resets();
     finish_test();
   endtask
 
