@@ -19,11 +19,15 @@ plusarg, ends with ``BENCH PASS`` or ``BENCH FAIL``, and prints
 
 ``core_clk`` runs at ``+period_ns`` (1.176 ns if absent) and
 ``fabric_clk`` at 2.0 ns (``+fabric_period_ns``), started 0.37 ns later so
-that the two phases drift. Every agent samples the design at the falling edge
-of its clock and drives its inputs there for the next rising edge. No output
-of ``rbt`` depends combinationally on an input, so the sample is the value
-that the rising edge sees. Resets change a quarter to two fifths of a cycle
-after a rising edge, as the interface asks.
+that the two phases drift. Only the short core resets of ``core_reset`` run
+the fabric clock at 2.35 and 3.66 ns for a while, and the run returns to
+2.0 ns after them. Every agent samples the design at the falling edge of its
+clock and drives its inputs there for the next rising edge. No output of
+``rbt`` depends combinationally on an input, so the sample is the value that
+the rising edge sees. Resets change a quarter to two fifths of a cycle after a
+rising edge, as the interface asks. The short core resets fall and rise at
+other phases, but always at least 5% of a cycle away from both edges of
+``core_clk``.
 
 Both resets are low from time zero and nothing is judged during the first
 four cycles, because netlist runs start from random states. Every run then
@@ -292,6 +296,61 @@ leave the other half to the scrubber, so a pass takes about 500 cycles and
 the scrub must never become urgent. At rest the scrubber has every slot, and
 a pass must end within about 260 cycles.
 
+Three runs end with sections on the register path, which start once the
+run's own traffic has drained. They hold every core register access to the
+bounds of the interface specification at the nominal clocks: an answer within
+40 fabric cycles of the address phase, and within 64 for an access at fabric
+edge 7 or later after a fabric reset that abandoned a read. The wait is
+counted from the rising edge that ends the address phase to the one that ends
+the data phase. Each section prints the largest wait that it measured. The
+sections are listed below.
+
+================  ==================================  ==================================
+Run               Drives                              Checks
+================  ==================================  ==================================
+``ahb``           a core reset, then 8,000 barriers   one barrier taken per cycle;
+                  from the first ready cycle, each    ENTRY_INDEX and RECORD0 to RECORD4
+                  a one-surface HOST_READ on banks    within 40 cycles; the record is
+                  0, 1, 2, 3, 1, 0, 3, 2 or a count   that of a barrier that held the
+                  of 0; ENTRY_INDEX written and       entry between the address phase
+                  RECORD0 read 300 cycles in          and the answer
+``ahb``           6,000 one-surface HOST_READ         TABLE_INDEX, TABLE_LO and TABLE_HI
+                  barriers and 6,000 first reads,     within 40 cycles; the row exactly,
+                  one of each per cycle, all on       with R of dies 1 and 3 and the
+                  bank 6; a TABLE_LO read of a        HOST_READ state
+                  surface that took three first
+                  reads and one lookup early in the
+                  stream, 200 cycles after that
+                  lookup's release
+``fabric_reset``  the same traffic, 1,000 of each;    the read abandoned by the reset;
+                  a fabric reset of about six core    the write at edge 7 or later,
+                  cycles after the second wait        answered OKAY within 64 cycles;
+                  state of a TABLE_LO read; a         the read returns the written value
+                  TABLE_INDEX write 20 core cycles    within 64 cycles
+                  after the reset, then a read of it
+``core_reset``    after a power-up, one TABLE_LO      BRIDGE[0] reads 0 in the stream;
+                  read or three writes of 0x18F to    the write placed as soon as
+                  TABLE_INDEX; 20 idle cycles; a      BRIDGE[0] reads 1 again is answered
+                  core reset pulse of 0.45 cycles     OKAY and read back; after the three
+                  with back-to-back BRIDGE reads      writes TABLE_INDEX reads 0
+                  across it; then pulses of 0.2,
+                  0.6, 1.5, 2.3 and 3.0 cycles at
+                  fabric clocks of 2.0, 2.35 and
+                  3.66 ns, each width with both
+                  access patterns
+``core_reset``    100 pulses of 0.1 to 0.95 cycles    BRIDGE[0] reads 0 across every
+                  at 2.0 ns, width and phase drawn    pulse; TABLE_INDEX reads 0 after
+                  from the seed, each after one       each
+                  TABLE_INDEX write
+================  ==================================  ==================================
+
+The interface gives no shortest core reset, so every width must work. A pulse
+shorter than a cycle need not contain a rising edge, and whether the bridge
+sees it depends on its phase against both clocks, so the last section draws
+100 of them. The manager gives up on a transfer after 600 wait states, and
+these sections raise that limit while their traffic lasts, so that a late
+answer is measured rather than cut off.
+
 ==================
 3. Review findings
 ==================
@@ -441,6 +500,16 @@ the other runs.
 A core register access that completes within four fabric cycles after
 ``core_rst_n`` falls may still be answered OKAY, because BRIDGE[0] is
 allowed that long to fall. Later completions must be ERROR.
+
+The bounds of 40 and 64 fabric cycles are checked only in the sections on the
+register path, not on every access of every run. The accesses that follow a
+short core reset fall within the clearing sweep, during which a table read
+waits for the sweep to end, so their waits are printed and not bounded. The
+moment at which a RECORD0 read is performed is not visible, so the record of
+any barrier that held the entry between the address phase and the answer is
+accepted, with two cycles of margin. The abandoned table read of
+``fabric_reset`` must still be waiting at its second wait state, and a design
+that answers it sooner fails the section.
 
 Allocation, lookups and finalize are not visible at the ports, so the
 target epochs and the wait mask are checked only against bounds, and table
