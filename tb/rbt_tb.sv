@@ -198,6 +198,7 @@ module rbt_tb;
   int        cmd_drop_percent = 0;
   longint    barriers_taken   = 0;
   longint    surfaces_taken   = 0;
+  longint    presented_cycle[bit [19:0]];
   longint    taken_cycle[bit [19:0]];
   bit [127:0] taken_beat[bit [19:0]];
   int        tag_serial       = 0;
@@ -215,6 +216,7 @@ module rbt_tb;
         cmd_valid = 1'b1;
         cmd_data = item.beat;
         cmd_pending = 1'b1;
+        presented_cycle[item.beat[19:0]] = cycle;
       end else begin
         cmd_valid = 1'b0;
         cmd_data = {random_word(), random_word(), random_word(), random_word()};
@@ -3232,12 +3234,18 @@ module rbt_tb;
     int id;
     int waited;
     int holders[$];
+    int lost;
     longint first;
     longint address_at;
     longint answer_at;
+    longint held_at;
+    longint taken_before;
+    longint released_before;
 
     // the stream waits at cmd_* during the reset
     largest_wait = 0;
+    taken_before = barriers_taken;
+    released_before = releases_seen;
     ahb_wait_limit = 3 * STREAM;
     core_reset_assert(0.3);
     stream_tags.delete();
@@ -3279,11 +3287,42 @@ module rbt_tb;
                   words[k], error);
     wait_all_released(2 * STREAM);
 
-    // one barrier taken per cycle
-    for (int i = 1; i < STREAM; i++) begin
-      if (!taken_cycle.exists(stream_tags[i]) || taken_cycle[stream_tags[i]] != first + i) begin
-        model.fail(cycle, $sformatf("allocation stream: barrier %0d not taken %0d cycles after the first", i, i));
+    // every barrier taken and released once
+    if (barriers_taken - taken_before != STREAM || releases_seen - released_before != STREAM)
+      model.fail(cycle, $sformatf("allocation stream: %0d barriers sent, %0d taken and %0d released", STREAM,
+                                  barriers_taken - taken_before, releases_seen - released_before));
+    foreach (stream_tags[i])
+      if (!taken_cycle.exists(stream_tags[i]) || !released(stream_tags[i])) begin
+        model.fail(cycle, $sformatf("allocation stream: barrier %0d %s", i,
+                                    taken_cycle.exists(stream_tags[i]) ? "never released" : "never taken"));
         break;
+      end
+
+    // The RECORD0 read may hold allocation back for one cycle, which can cost
+    // the stream one cycle at cmd_* while the read is outstanding. Every
+    // other barrier is taken in the cycle in which it is presented.
+    lost = 0;
+    held_at = -1;
+    for (int i = 1; i < STREAM; i++) begin
+      bit [19:0] tag;
+      bit [19:0] previous;
+      tag = stream_tags[i];
+      previous = stream_tags[i - 1];
+      if (!taken_cycle.exists(tag) || !taken_cycle.exists(previous))
+        break;
+      if (presented_cycle[tag] != taken_cycle[previous] + 1) begin
+        model.fail(cycle, $sformatf("allocation stream: barrier %0d presented in cycle %0d, barrier %0d taken in %0d",
+                                    i, presented_cycle[tag], i - 1, taken_cycle[previous]));
+        break;
+      end
+      if (taken_cycle[tag] != presented_cycle[tag]) begin
+        lost += int'(taken_cycle[tag] - presented_cycle[tag]);
+        held_at = presented_cycle[tag];
+        if (lost > 1 || presented_cycle[tag] < address_at || taken_cycle[tag] - 1 > answer_at) begin
+          model.fail(cycle, $sformatf("allocation stream: barrier %0d presented in cycle %0d and taken in %0d, %0d cycles lost at cmd_*; at most one is allowed, between the RECORD0 address phase in cycle %0d and its answer in %0d",
+                                      i, presented_cycle[tag], taken_cycle[tag], lost, address_at, answer_at));
+          break;
+        end
       end
     end
 
@@ -3315,6 +3354,8 @@ module rbt_tb;
                                   words[0], ENTRY, address_at, answer_at));
     $display("INFO ahb: record read in an allocation stream waited %0d fabric cycles, largest wait %0d, %0d barriers held entry %0d",
              waited, largest_wait, holders.size(), ENTRY);
+    $display("INFO ahb: allocation stream lost %0d cycles at cmd_* (cycle %0d), RECORD0 address phase in cycle %0d, answer in %0d",
+             lost, held_at, address_at, answer_at);
     ahb_wait_limit = 600;
   endtask
 
