@@ -881,6 +881,9 @@ module rbt_tb;
   longint        ahb_done_fabric[int];
   longint        ahb_address_cycle[int];
   longint        ahb_address_fabric[int];
+  bit            ahb_address_nominal[int];
+  bit            ahb_address_core_up[int];
+  bit            ahb_read_abandoned = 1'b0;
 
   function automatic void ahb_finish(int id, bit error, bit aborted, bit [31:0] data);
     ahb_done[id] = 1'b1;
@@ -897,6 +900,8 @@ module rbt_tb;
     if (ahb_raw)
       return;
     if (!fabric_rst_n) begin
+      if (ahb_data_busy && core_register(ahb_data_phase) && !ahb_data_phase.write)
+        ahb_read_abandoned = 1'b1;
       if (ahb_data_busy)
         ahb_finish(ahb_data_phase.id, 1'b0, 1'b1, '0);
       if (ahb_address_busy)
@@ -943,6 +948,7 @@ module rbt_tb;
         if (ahb_data_idle && ahb_hresp)
           model.fail(cycle, "ahb: IDLE or BUSY transfer answered ERROR");
         ahb_finish(ahb_data_phase.id, ahb_hresp, 1'b0, ahb_hrdata);
+        bound_register_wait(ahb_data_phase, ahb_hresp);
       end
       ahb_data_busy = 1'b0;
       ahb_data_idle = 1'b0;
@@ -950,6 +956,8 @@ module rbt_tb;
         ahb_address_busy = 1'b0;
         ahb_address_cycle[ahb_address_phase.id] = cycle;
         ahb_address_fabric[ahb_address_phase.id] = fabric_cycle;
+        ahb_address_nominal[ahb_address_phase.id] = nominal_clocks();
+        ahb_address_core_up[ahb_address_phase.id] = core_up;
         if (ahb_address_phase.select) begin
           ahb_data_phase = ahb_address_phase;
           ahb_data_busy = 1'b1;
@@ -1393,6 +1401,8 @@ module rbt_tb;
              test, barriers_taken, surfaces_taken, notifications_taken, releases_seen, acks_accepted, cycle);
     $display("INFO %s: %0d flushes, %0d invalidates (%0d after the barrier) checked at releases", test,
              model.checked_flush, model.checked_inval, model.checked_certain);
+    $display("INFO %s: %0d core register accesses bounded, largest wait %0d fabric cycles (%03h)", test,
+             register_accesses, register_wait, register_wait_address);
     $display("FIGURE cycles %0d", cycle);
     if (model.failures == 0) begin
       $display("BENCH PASS");
@@ -1579,8 +1589,56 @@ module rbt_tb;
   // Register access bounds
   // ---------------------------------------------------------------------------
 
-  localparam int ACCESS_BOUND       = 40;
-  localparam int ACCESS_BOUND_RESET = 64;
+  localparam int  ACCESS_BOUND       = 40;
+  localparam int  ACCESS_BOUND_RESET = 64;
+  localparam real NOMINAL_CORE       = 1.176;
+  localparam real NOMINAL_FABRIC     = 2.0;
+
+  int        register_wait         = 0;
+  bit [11:0] register_wait_address = '0;
+  int        register_accesses     = 0;
+
+  function automatic bit nominal_clocks();
+    return core_period > 0.99 * NOMINAL_CORE && core_period < 1.01 * NOMINAL_CORE &&
+           fabric_period > 0.99 * NOMINAL_FABRIC && fabric_period < 1.01 * NOMINAL_FABRIC;
+  endfunction
+
+  // mapped core registers, word accesses only
+  function automatic bit core_register(ahb_transfer_t t);
+    bit [11:0] a;
+    a = t.address;
+    if (!t.select || !t.trans[1] || t.size != 3'd2 || a[1:0] != 2'b00)
+      return 1'b0;
+    return a == A_STATUS || a == A_ERROR || (a >= A_EPOCH && a < A_EPOCH + 12'h010) ||
+           (a >= A_COUNTER && a < A_COUNTER + 12'h040) || a == A_TABLE_INDEX || a == A_TABLE_LO ||
+           a == A_TABLE_HI || (a >= A_ENTRY_INDEX && a <= A_RECORD + 12'h010);
+  endfunction
+
+  // Every core register access at the nominal clocks is held to 40 fabric
+  // cycles, except a table read issued while the core is in reset or in its
+  // sweep. After a fabric reset that abandoned a read the bound is 64 until
+  // an access is answered OKAY, because only then has the core side of the
+  // bridge certainly finished the abandoned read.
+  function automatic void bound_register_wait(ahb_transfer_t t, bit error);
+    int waited;
+    int bound;
+    if (!core_register(t))
+      return;
+    waited = int'(fabric_cycle - ahb_address_fabric[t.id]);
+    bound = ahb_read_abandoned ? ACCESS_BOUND_RESET : ACCESS_BOUND;
+    if (!error)
+      ahb_read_abandoned = 1'b0;
+    if (!ahb_address_nominal[t.id] || !nominal_clocks() || (t.address == A_TABLE_LO && !ahb_address_core_up[t.id]))
+      return;
+    register_accesses++;
+    if (waited > register_wait) begin
+      register_wait = waited;
+      register_wait_address = t.address;
+    end
+    if (checks_on && waited > bound)
+      model.fail(cycle, $sformatf("ahb: access to %03h answered %0d fabric cycles after its address phase, bound %0d",
+                                  t.address, waited, bound));
+  endfunction
 
   // one surface of the bank, touched only early in the stream
   localparam bit [7:0] MARKED_ROW  = 8'h9e;
@@ -2232,7 +2290,7 @@ module rbt_tb;
     if (error)
       model.fail(cycle, $sformatf("bank traffic: TABLE_INDEX write at fabric edge %0d after a fabric reset answered ERROR",
                                   edge_number));
-    ahb_bounded(1'b0, A_TABLE_INDEX, '0, ACCESS_BOUND_RESET, "TABLE_INDEX read after a fabric reset", data, error);
+    ahb_bounded(1'b0, A_TABLE_INDEX, '0, ACCESS_BOUND, "TABLE_INDEX read after a fabric reset", data, error);
     if (error || data != 32'h1d6)
       model.fail(cycle, $sformatf("bank traffic: TABLE_INDEX reads %03h (error %0d) after a write of 1d6", data, error));
     $display("INFO fabric_reset: write at fabric edge %0d after a fabric reset in bank traffic waited %0d fabric cycles, largest wait %0d",
