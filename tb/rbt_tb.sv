@@ -2088,6 +2088,7 @@ module rbt_tb;
     bit aborted;
     int id;
     int ids[12];
+    string answers;
     bridge_lag = $rtoi(4.0 * fabric_period / core_period) + 2;
     start(3, 3);
     cycle_limit = 100000;
@@ -2214,24 +2215,39 @@ module rbt_tb;
     ahb_expect(A_TABLE_INDEX, 32'h0, 32'hffff_ffff, "TABLE_INDEX after core reset");
     wait_cycles(800);
 
-    // resets at every offset within a stream of core register reads
+    // Resets at every offset within a stream of two TABLE_INDEX writes and
+    // ten STATUS reads. Only a write made after the reset asserted and
+    // answered OKAY may leave its value in TABLE_INDEX.
     for (int offset = 0; offset < 6; offset++) begin
+      bit [31:0] index;
+      index = 32'h0;
       ahb_pipeline = 1'b1;
       for (int i = 0; i < 12; i++)
-        ids[i] = ahb_submit(1'b0, A_STATUS, '0, 3'd2, 2'd2, 1'b1, 1'b0);
+        if (i < 2)
+          ids[i] = ahb_submit(1'b1, A_TABLE_INDEX, 32'h2d0 + 32'(16 * i + offset), 3'd2, 2'd2, 1'b1, 1'b0);
+        else
+          ids[i] = ahb_submit(1'b0, A_STATUS, '0, 3'd2, 2'd2, 1'b1, 1'b0);
       wait_fabric(6 + offset);
       core_reset_assert(0.25);
+      answers = "";
       for (int i = 0; i < 12; i++) begin
         ahb_wait(ids[i], data, error, aborted);
+        answers = {answers, error ? "E" : "O"};
         if (!error && ahb_done_cycle[ids[i]] > core_reset_at + bridge_lag)
-          model.fail(cycle, $sformatf("STATUS read %0d at offset %0d answered OKAY in cycle %0d, core reset in %0d", i,
-                                      offset, ahb_done_cycle[ids[i]], core_reset_at));
+          model.fail(cycle, $sformatf("%s %0d at offset %0d answered OKAY in cycle %0d, core reset in %0d",
+                                      i < 2 ? "TABLE_INDEX write" : "STATUS read", i, offset, ahb_done_cycle[ids[i]],
+                                      core_reset_at));
+        if (i < 2 && !error && ahb_address_cycle[ids[i]] > core_reset_at)
+          index = 32'h2d0 + 32'(16 * i + offset);
       end
       ahb_pipeline = 1'b0;
       repeat (10) @(posedge core_clk);
       core_reset_release(0.3);
       wait_core_up();
       wait_bridge();
+      ahb_expect(A_TABLE_INDEX, index, 32'hffff_ffff, $sformatf("TABLE_INDEX after a core reset at offset %0d", offset));
+      $display("INFO core_reset: reset at offset %0d, answers %s, first write answered in cycle %0d, reset in %0d",
+               offset, answers, ahb_done_cycle[ids[0]], core_reset_at);
       wait_cycles(100);
     end
 
