@@ -136,6 +136,11 @@ handshakes        release and L2 request hold valid and data until taken; no
 AHB-Lite          ERROR takes two cycles; ``ahb_hreadyout`` high and
                   ``ahb_hresp`` low in fabric reset and with no transfer in its
                   data phase; IDLE and BUSY get OKAY without wait states
+access bounds     at the nominal clocks every core register access is answered
+                  within 40 fabric cycles of its address phase, and within 64
+                  after a fabric reset that abandoned a read until an access is
+                  answered OKAY; a table read issued during a core reset or
+                  the clearing sweep is not bounded
 registers         at the end of every run, at rest: ID, BRIDGE, STATUS, ERROR,
                   ``cur`` and ``done`` of every EPOCH_d, floor not more than 511
                   behind ``cur``, and counters 0 to 8, 10, 12 and 15 exact;
@@ -181,13 +186,14 @@ Run                 Drives                              Checks                  
                     epochs 1 and 2 held; two resets in  nothing and reach counter 8; the    DR-15, R2-3
                     a row; the first request after one  new barrier waits for its own
                     reset acknowledged only after the   acknowledgment; reset number +1
-                    next reset and after the new first  and +2; core register reads in the
-                    request to its die; a reset in      bridge end ERROR; ID and BRIDGE
-                    random traffic with AHB reads in    served and STATUS ERROR during the
-                    the bridge; six resets at           reset; TABLE_INDEX cleared, not
-                    successive offsets in a stream of   replayed
-                    STATUS reads; beats presented in
-                    the first cycle after each release
+                    next reset and after the new first  and +2; reads in the bridge
+                    request to its die; a reset in      answered OKAY only within four
+                    random traffic with AHB reads in    fabric cycles of the reset; ID
+                    the bridge; six resets at           and BRIDGE served and STATUS
+                    successive offsets in a stream of   ERROR during the reset;
+                    two TABLE_INDEX writes and ten      TABLE_INDEX cleared, not replayed
+                    STATUS reads; beats presented in    and not written by a write made
+                    the first cycle after each release  before the reset
 ``fabric_reset``    random core traffic throughout;     the writes at edges 1 and 2 get     DR-07, R2-4,
                     fabric resets between accesses,     ERROR and do not take effect;       R2-5
                     during a counter clear and during   COUNTER_3 not cleared again after
@@ -296,24 +302,34 @@ leave the other half to the scrubber, so a pass takes about 500 cycles and
 the scrub must never become urgent. At rest the scrubber has every slot, and
 a pass must end within about 260 cycles.
 
+The manager holds every core register access of every run to the bounds of
+the interface specification at the nominal clocks (core 1.176 ns, fabric
+2.0 ns). The answer must come within 40 fabric cycles of the address phase,
+and within 64 after a fabric reset that abandoned a read, until an access is
+answered OKAY again. The wait is counted from the rising edge that ends the
+address phase to the one that ends the data phase. A table read issued during
+a core reset or the clearing sweep also waits for the sweep and is not
+bounded, and neither is an access made while the fabric clock runs at another
+period. Every run prints the number of accesses bounded and the largest wait.
+
 Three runs end with sections on the register path, which start once the
-run's own traffic has drained. They hold every core register access to the
-bounds of the interface specification at the nominal clocks: an answer within
-40 fabric cycles of the address phase, and within 64 for an access at fabric
-edge 7 or later after a fabric reset that abandoned a read. The wait is
-counted from the rising edge that ends the address phase to the one that ends
-the data phase. Each section prints the largest wait that it measured. The
-sections are listed below.
+run's own traffic has drained and place accesses where the bounds are hardest
+to meet. Each section prints the largest wait that it measured. The sections
+are listed below.
 
 ================  ==================================  ==================================
 Run               Drives                              Checks
 ================  ==================================  ==================================
-``ahb``           a core reset, then 8,000 barriers   one barrier taken per cycle;
-                  from the first ready cycle, each    ENTRY_INDEX and RECORD0 to RECORD4
-                  a one-surface HOST_READ on banks    within 40 cycles; the record is
-                  0, 1, 2, 3, 1, 0, 3, 2 or a count   that of a barrier that held the
-                  of 0; ENTRY_INDEX written and       entry between the address phase
-                  RECORD0 read 300 cycles in          and the answer
+``ahb``           a core reset, then 8,000 barriers   every barrier taken and released
+                  from the first ready cycle, each    once, in the cycle in which it is
+                  a one-surface HOST_READ on banks    presented, except that one cycle
+                  0, 1, 2, 3, 1, 0, 3, 2 or a count   may be lost at ``cmd_*`` between
+                  of 0; ENTRY_INDEX written and       the RECORD0 address phase and its
+                  RECORD0 read 300 cycles in          answer; ENTRY_INDEX and RECORD0
+                                                      to RECORD4 within 40 cycles; the
+                                                      record is that of a barrier that
+                                                      held the entry between the
+                                                      address phase and the answer
 ``ahb``           6,000 one-surface HOST_READ         TABLE_INDEX, TABLE_LO and TABLE_HI
                   barriers and 6,000 first reads,     within 40 cycles; the row exactly,
                   one of each per cycle, all on       with R of dies 1 and 3 and the
@@ -326,7 +342,7 @@ Run               Drives                              Checks
                   a fabric reset of about six core    the write at edge 7 or later,
                   cycles after the second wait        answered OKAY within 64 cycles;
                   state of a TABLE_LO read; a         the read returns the written value
-                  TABLE_INDEX write 20 core cycles    within 64 cycles
+                  TABLE_INDEX write 20 core cycles    within 40 cycles
                   after the reset, then a read of it
 ``core_reset``    after a power-up, one TABLE_LO      BRIDGE[0] reads 0 in the stream;
                   read or three writes of 0x18F to    the write placed as soon as
@@ -343,6 +359,13 @@ Run               Drives                              Checks
                   from the seed, each after one       each
                   TABLE_INDEX write
 ================  ==================================  ==================================
+
+A RECORD0 read that has waited 15 cycles holds allocation back for one cycle,
+and the barrier queue in front of allocation can then fill, so the allocation
+stream of ``ahb`` may lose one cycle at ``cmd_*`` while the read is
+outstanding. The command processor records the cycle in which it presents
+each barrier, and a barrier that is not taken in that cycle outside the read
+fails the section.
 
 The interface gives no shortest core reset, so every width must work. A pulse
 shorter than a cycle need not contain a rising edge, and whether the bridge
@@ -497,14 +520,21 @@ banks 4 to 7, as the bank order without conflicts requires, so its lookups
 meet invalidate-pending bits but never writer bits. Flushes are exercised by
 the other runs.
 
-A core register access that completes within four fabric cycles after
-``core_rst_n`` falls may still be answered OKAY, because BRIDGE[0] is
-allowed that long to fall. Later completions must be ERROR.
+A core register access in the bridge when the core reset asserts ends with
+ERROR, or with OKAY when the core had already performed it. The ports do not
+show which, but a core register access gets ERROR while BRIDGE[0] is 0, and
+BRIDGE[0] may take four fabric cycles to fall. An answer within four fabric
+cycles of ``core_rst_n`` falling may therefore be OKAY, and a later one must be
+ERROR. That no access made before a core reset is performed after it is
+checked only through TABLE_INDEX writes, answered before the reset or still
+in the bridge when it asserts. After the reset TABLE_INDEX must read 0, or the
+value of a write made after the reset asserted and answered OKAY.
 
-The bounds of 40 and 64 fabric cycles are checked only in the sections on the
-register path, not on every access of every run. The accesses that follow a
-short core reset fall within the clearing sweep, during which a table read
-waits for the sweep to end, so their waits are printed and not bounded. The
+The bound of 64 fabric cycles after a fabric reset has no stated end. The
+manager keeps it until a core register access is answered OKAY, because the
+core has then performed a later access than the abandoned read. The accesses
+that follow the short core resets at fabric clocks of 2.35 and 3.66 ns are
+printed and not bounded, as the bounds hold only at the nominal clocks. The
 moment at which a RECORD0 read is performed is not visible, so the record of
 any barrier that held the entry between the address phase and the answer is
 accepted, with two cycles of margin. The abandoned table read of
