@@ -177,7 +177,9 @@ core alone     Every core port is idle. Barriers not yet released,
                counters and ERROR restart, the die-to-die credit count
                starts full at four, and the bank sweep runs. The AHB port
                keeps running, serves ID and BRIDGE, and answers ERROR to
-               core registers until the core is out of reset.
+               core registers until the core is out of reset. A reset of
+               any length is seen, and no register access made before it
+               is performed after it.
 fabric alone   The core and every core port keep running with no change.
                ``ahb_hreadyout`` stays high and address phases are ignored.
                An access in the bridge when the reset asserts may or may
@@ -415,6 +417,12 @@ report".
 =============
 10. Status
 =============
+
+The RTL on main differs from release 1.3's in the register path: the debug
+reads have a bounded wait under any traffic, and the register bridge holds
+across a core reset of any length (the interface specification, sections
+8.1, 9.2 and 9.3). Its layout has not been built to the end, so main is not
+signed off, and the figures of this document are release 1.3's.
 
 Release 1.3 is commit f8f15f9, signed off on the build of 4d62bcb, which
 one uninterrupted ``make signoff`` made in a fresh clone (run 40 in the run

@@ -530,9 +530,10 @@ checked only through TABLE_INDEX writes, answered before the reset or still
 in the bridge when it asserts. After the reset TABLE_INDEX must read 0, or the
 value of a write made after the reset asserted and answered OKAY.
 
-The bound of 64 fabric cycles after a fabric reset has no stated end. The
-manager keeps it until a core register access is answered OKAY, because the
-core has then performed a later access than the abandoned read. The accesses
+The bound of 64 fabric cycles after a fabric reset holds for the first
+access from edge 7 on. The manager keeps it until a core register access is
+answered OKAY, because the core has then performed a later access than the
+abandoned read. The accesses
 that follow the short core resets at fabric clocks of 2.35 and 3.66 ns are
 printed and not bounded, as the bounds hold only at the nominal clocks. The
 moment at which a RECORD0 read is performed is not visible, so the record of
