@@ -395,8 +395,8 @@ foreach inst [$block getInsts] {
     lappend scanned_first [$inst getName]
   }
 }
-check [expr {[llength $first_stages] == 4 && ![llength $scanned_first]}] \
-  "[llength $first_stages] synchronizer first stages (4), scanned: [lrange $scanned_first 0 9]"
+check [expr {[llength $first_stages] == 5 && ![llength $scanned_first]}] \
+  "[llength $first_stages] synchronizer first stages (5), scanned: [lrange $scanned_first 0 9]"
 if {[llength $lengths]} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   check [expr {[llength $lengths] == 8 && $spread <= 1}] "8 chains balanced within one flop: $lengths"
