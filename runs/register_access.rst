@@ -122,8 +122,10 @@ and the crossing check passes every entry of the bridge. It fails only on the
 end of the last scan chain, which the clock tree stage stitches again onto
 ``u_ahb.state_q[0]``, the name that the listed entry gives. The four-state
 check (``make xprop``) passes on 81ffeb2 with its 11 control outputs.
-Gate-level simulation of the new bench has not run yet. It is part of the
-full sign-off run.
+Gate-level simulation of this change's bench (``--only gatesim``) passes 24
+of 24 runs in 268 s, on the synthesized netlist of 81ffeb2 and on its chains
+stage's netlist, each run from three random starts and from all ones. It has not run on a routed
+netlist.
 
 The layout of 81ffeb2 is run 41 in the run table. Its results replace
 release 1.3's figures only once its ``make signoff`` has ended.

@@ -8,7 +8,9 @@ The picture shows the placement of the routed block of releases 1.2 and 1.3 (bui
 
 ## Status
 
-Release 1.3 is commit f8f15f9, and it is **signed off**: `signoff run signoff/rbt.toml --release` on its build ends SIGNOFF PASS (29 checks pass, the lock compared; frozen, antenna, rebuilt, levels and faults have nothing to judge), and every own check of the project passes on the same final database (four-state, scan_shift, clock_tree, vt_share, outline, power_ratio). The build is of 4d62bcb, made by one uninterrupted `make signoff` at 8 threads in a fresh clone with an empty build folder (run 40, 6 h 34 min; the clone took no commit while it ran and no stage came from another clone); its own sign-off run ended SIGNOFF PASS with 28 checks, its record check included, and the `--record` run of the same build (SIGNOFF PASS, 27 checks) wrote a runs/signoff.csv equal to the committed one. f8f15f9 and 4d62bcb have the flow of 5a2babb, the build of release 1.2 (6cc75bf), and run 40 reproduced it: the final DEF and netlist are byte for byte equal, the GDS differs only in record dates, and all 106 sign-off figures are equal but one run time (runs/closure.rst, section 15). The figures below are therefore those of both builds. Releases 1.2 (6cc75bf), 1.1 (9e04dd4) and 1.0 (a20a632) are superseded; 1.2's build was made in three starts of `make signoff` in one clone, and 1.1 and 1.0 ended SIGNOFF PASS with a clock_tree miss.
+Main is **not signed off**. Its RTL differs from release 1.3's: commits 362ebd2 and 81ffeb2 bound the wait of the debug reads (TABLE_LO and RECORD0) under any traffic and make the register bridge hold across a core reset of any length, for two faults that failing bench sections showed (runs/register_access.rst). On main the bench, coverage and mutants (`make function`), the four-state check and the early sign-off and floorplan check pass, as CI runs them, and the workload still gives 1,000 lookups and 1,000 notifications per 1,000 cycles. The layout of the new RTL has not been built to the end: `make signoff` of 81ffeb2 (run 41) RUN41_STAGE. The figures in the table below, and the layout picture, are therefore release 1.3's, whose build is of the RTL before this change.
+
+Release 1.3 is commit f8f15f9, and it was **signed off**: `signoff run signoff/rbt.toml --release` on its build ends SIGNOFF PASS (29 checks pass, the lock compared; frozen, antenna, rebuilt, levels and faults have nothing to judge), and every own check of the project passes on the same final database (four-state, scan_shift, clock_tree, vt_share, outline, power_ratio). The build is of 4d62bcb, made by one uninterrupted `make signoff` at 8 threads in a fresh clone with an empty build folder (run 40, 6 h 34 min; the clone took no commit while it ran and no stage came from another clone); its own sign-off run ended SIGNOFF PASS with 28 checks, its record check included, and the `--record` run of the same build (SIGNOFF PASS, 27 checks) wrote a runs/signoff.csv equal to the committed one. f8f15f9 and 4d62bcb have the flow of 5a2babb, the build of release 1.2 (6cc75bf), and run 40 reproduced it: the final DEF and netlist are byte for byte equal, the GDS differs only in record dates, and all 106 sign-off figures are equal but one run time (runs/closure.rst, section 15). The figures below are therefore those of both builds. Releases 1.2 (6cc75bf), 1.1 (9e04dd4) and 1.0 (a20a632) are superseded; 1.2's build was made in three starts of `make signoff` in one clone, and 1.1 and 1.0 ended SIGNOFF PASS with a clock_tree miss.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
@@ -32,6 +34,8 @@ Release 1.3 is commit f8f15f9, and it is **signed off**: `signoff run signoff/rb
 | virus to workload standard-cell power | at least 1.20 | 1.484 | `scripts/checks/power_ratio`, build of 4d62bcb (run 40) |
 
 signoff/pending is empty. Open and known:
+- Main's RTL has no layout yet (run 41 above), so main has no full sign-off run and no timing, IR or routed-netlist figures of its own.
+- The register path sections of the bench leave some rules unchecked: ID and BRIDGE are not checked for zero wait states, the access bounds are checked only at the nominal clocks, and that no access made before a core reset is performed after it is checked only through TABLE_INDEX writes (the testbench document, register path).
 - The clock_tree margins are small: 9 ps on the latest arrival and 8 ps on the spread at SS.
 - The LEF abstract obstructs M1 to M9 (the block's M8 and M9 mesh), and the Liberty models carry no OCV and only the latest clock-to-output arc (runs/views.rst).
 - Sign-off adds the specification's macro budget to each fakeram's own Liberty power (56.4 mW of macros against the specification's 27.2 mW), the more severe reading; the IR figure is met with it. The M7 straps over the hot spot stand at the core's pitch, not doubled as the specification's power section plans; IR is met without them.
