@@ -674,11 +674,12 @@ figure of the synthesized netlist, which leaves buffers and ties aside, and
 SB_DEPTH is set after the first synthesis to come nearest to 50,000
 instances. The first synthesis gave 38,592 logic cells at a depth of 32 and
 43,669 at 40 (the synthesis record in runs/), so the depth is 40, the
-largest accepted. The block is therefore about 13% below 50,000 instances,
+largest accepted. The RTL after the register access change of section 15
+gives 43,013 at 40. The block is therefore about 14% below 50,000 instances,
 and no logic is added to reach that figure. The locked ceiling is 100,000
 cells.
 
-The measured counts of the build of commit 5a2babb (run 39 in runs/) are
+The measured counts of the build of commit 85edb51 (run 41 in runs/) are
 listed below. The ``logic_cells`` and ``synth_cells`` figures are those of
 sign-off's size check in that build's recorded run. The split of the final
 database is printed by ``scripts/cell_counts.tcl`` from
@@ -688,30 +689,30 @@ build, by the instance names and masters that each flow stage gives.
 ============================================  ======  ==========
 Count                                         Cells   Area (um2)
 ============================================  ======  ==========
-synthesized logic cells (``logic_cells``)     43,669
-synthesized standard cells (``synth_cells``)  48,406
-synthesized flops                             9,533
-final logic from synthesis, with ties         48,505  7,282.8
-final clock tree                              2,639   458.7
-final hold buffers                            3,845   280.3
-final port buffers                            286     21.2
-final slew, load and setup buffers            3,069   669.3
+synthesized logic cells (``logic_cells``)     43,013
+synthesized standard cells (``synth_cells``)  47,619
+synthesized flops                             9,550
+final logic from synthesis, with ties         47,714  7,197.2
+final clock tree                              2,781   474.5
+final hold buffers                            3,716   270.9
+final port buffers                            279     20.9
+final slew, load and setup buffers            2,738   610.3
 final scan lockup latch                       1       0.2
-final standard cells                          58,345  8,712.6
-taps and row-end taps                         3,883   113.2
-fill and decap                                70,462  7,046.1
+final standard cells                          57,229  8,574.0
+taps and row-end taps                         3,872   112.9
+fill and decap                                69,728  6,986.5
 SRAM macros                                   12      5,969.0
 ============================================  ======  ==========
 
 The clock tree holds the tree buffers and dummy loads, the local drivers and
-clock gate copies, the delay, root and SRAM clock buffers; 470 of its cells
+clock gate copies, the delay, root and SRAM clock buffers; 642 of its cells
 are the early-driver delays that the global-route stage adds (section 12).
-The slew, load and setup buffers include five slew repeaters from the
-routed database's functional ECO round. The hold buffers came to 3,845
-against the 3,700 estimated (9,872 in the build of 646eb30, before the scan
-chains were restitched after the tree), and the final standard cells take
-8,713 um2 against 7,200. Timing and other measured figures are recorded in
-runs/.
+The functional ECO round sized up 20 slew drivers and added no cells, and
+the swap stage gave three drivers their SLVT twins. The hold buffers came
+to 3,716 against the 3,700 estimated (9,872 in the build of 646eb30, before
+the scan chains were restitched after the tree), and the final standard
+cells take 8,574 um2 against 7,200. Timing and other measured figures are
+recorded in runs/.
 
 ====================
 14. Protocol models

@@ -6,16 +6,16 @@ rbt,bench_virus_end_ns,4908
 rbt,bench_virus_start_ns,1380
 rbt,bench_window_end_ns,13920
 rbt,bench_window_start_ns,2160
-rbt,cell_area_um2,8712.6
-rbt,core_area_um2,24219.5
-rbt,die_area_um2,24906.3
-rbt,excepted_endpoints,272
+rbt,cell_area_um2,8574.03
+rbt,core_area_um2,24021.1
+rbt,die_area_um2,24705.1
+rbt,excepted_endpoints,276
 rbt,exceptions,8
-rbt,hold_slack_ns,0.007034
+rbt,hold_slack_ns,0.007795
 rbt,max_delays_ns,1.176
 rbt,period_ns,1.176
-rbt,power_mw,78.2168
-rbt,setup_slack_ns,0.010486
-rbt,synth_cells,48406
-rbt,timed_endpoints,41916
-rbt,wire_length_um,738524
+rbt,power_mw,78.0251
+rbt,setup_slack_ns,0.015285
+rbt,synth_cells,47619
+rbt,timed_endpoints,42052
+rbt,wire_length_um,708822
