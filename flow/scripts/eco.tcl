@@ -107,6 +107,77 @@ foreach corner {slow fast} {
   read_spef -corner $corner $stages/eco_shift.spef
 }
 
+# ------------------------------------------------------------------------------
+# Late clock sinks
+# ------------------------------------------------------------------------------
+
+# The clock tree may reach a register at most 350 ps after the root at SS,
+# late derate included. In the build of 85edb51 it reached 85 registers
+# later than that, up to 356 ps, behind 35 clock gates whose own clock came
+# at 303 to 311 ps. The clock gate or buffer that drives each register later
+# than 345 ps, and the cell that drives its clock input, take their SLVT
+# twins. Their registers then launch earlier, so the swaps are taken back if
+# hold at FF falls below 2 ps.
+proc late_clock_sinks {limit} {
+  set late {}
+  foreach pin [all_registers -clock_pins -rise_clock core_clk] {
+    set time [get_property $pin arrival_max_rise]
+    if {$time ne "" && $time > $limit} {
+      lappend late $pin
+    }
+  }
+  return $late
+}
+
+proc clock_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+
+set clock_cells {}
+foreach pin [late_clock_sinks 345.0] {
+  set cell [clock_driver $pin]
+  if {$cell eq ""} continue
+  lappend clock_cells [sta::sta_to_db_inst $cell]
+  foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+    if {![get_property $input is_clock]} continue
+    set feed [clock_driver $input]
+    if {$feed ne ""} {
+      lappend clock_cells [sta::sta_to_db_inst $feed]
+    }
+  }
+}
+set clock_before {}
+foreach inst [lsort -unique $clock_cells] {
+  set master_name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_SL} twin_name]} continue
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL" || ![llength [get_lib_cells -quiet */$twin_name]]} continue
+  lappend clock_before $inst [$inst getMaster]
+  $inst swapMaster $twin
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $stages/eco_shift.spef
+}
+set clock_swapped [expr {[llength $clock_before] / 2}]
+set clock_late_left [llength [late_clock_sinks 350.0]]
+set hold_after [sta::worst_slack -min -scene fast]
+puts [format "ECO: %d clock cells swapped to SLVT, %d registers later than 350 ps, hold at FF %.2f ps" \
+  $clock_swapped $clock_late_left $hold_after]
+if {$hold_after < 2.0} {
+  foreach {inst master} $clock_before {
+    $inst swapMaster $master
+  }
+  puts "ECO: clock swaps taken back, since hold at FF fell below 2 ps"
+  set clock_swapped 0
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stages/eco_shift.spef
+  }
+}
+
 # The router's incremental mode removed the wires of every swapped cell's
 # nets in this session, so the swaps are applied to the routed database in
 # a plain session of their own, and that is the stage's database.
@@ -121,4 +192,4 @@ exec openroad -python -exit [file join [file dirname [info script]] eco_apply.py
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $reports/eco_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -violators -scene slow > $reports/eco_electrical.rpt
-report_stage eco [list swapped $swapped slew_swapped $slew_swapped]
+report_stage eco [list swapped $swapped slew_swapped $slew_swapped clock_swapped $clock_swapped]
