@@ -60,13 +60,13 @@ single feed point per bump would exceed the limit.
 
 .. ir_report.py begin pads
 
-The bump pads and feed points of the build of 5a2babb are listed below (build/stages/VDD.vsrc, VSS.vsrc and .feeds).
+The bump pads and feed points of the build of 8be0995 are listed below (build/stages/VDD.vsrc, VSS.vsrc and .feeds).
 
 ====  ====  ===========  =======================================================================================
 Rail  Pads  Feed points  Pad centres (um)
 ====  ====  ===========  =======================================================================================
-VDD   6     280          (18.4, 16.7), (18.4, 116.7), (68.4, 66.7), (118.4, 16.7), (118.4, 116.7), (168.4, 66.7)
-VSS   6     280          (18.4, 66.7), (68.4, 16.7), (68.4, 116.7), (118.4, 66.7), (168.4, 16.7), (168.4, 116.7)
+VDD   6     240          (18.0, 16.4), (18.0, 116.4), (68.0, 66.4), (118.0, 16.4), (118.0, 116.4), (168.0, 66.4)
+VSS   6     240          (18.0, 66.4), (68.0, 16.4), (68.0, 116.4), (118.0, 66.4), (168.0, 16.4), (168.0, 116.4)
 ====  ====  ===========  =======================================================================================
 
 .. ir_report.py end pads
@@ -93,19 +93,19 @@ stands. The two parts are shown apart below.
 
 .. ir_report.py begin power
 
-The power of the sign-off run build/signoff/release of checkout 6cc75bf on the build of 5a2babb is given below, averaged over the virus window from 1380 to 4908 ns, 3528 ns or 3000 core cycles. Sign-off counted 3528 ns of the run.
+The power of the sign-off run build/signoff/record on the build of 8be0995 is given below, averaged over the virus window from 1380 to 4908 ns, 3528 ns or 3000 core cycles. Sign-off counted 3528 ns of the run.
 
 ========================================  ==========
 Group                                     Power (mW)
 ========================================  ==========
-clock network                             6.65
-sequential                                6.31
-combinational                             8.91
-standard cells                            21.87
-macros, Liberty's own (12 instances)      29.15
+clock network                             6.78
+sequential                                6.33
+combinational                             8.61
+standard cells                            21.72
+macros, Liberty's own (12 instances)      29.14
 macros, the specification's budget added  27.20
-macros                                    56.35
-total                                     78.22
+macros                                    56.34
+total                                     78.06
 ========================================  ==========
 
 .. ir_report.py end power
@@ -131,13 +131,13 @@ measured here, because the voltage files give the cell pins alone.
 
 .. ir_report.py begin drop
 
-The static drop of each rail in the sign-off run build/signoff/release of checkout 6cc75bf on the build of 5a2babb is listed below, at the SS corner's supply with the virus power of section 2.
+The static drop of each rail in the sign-off run build/signoff/record on the build of 8be0995 is listed below, at the SS corner's supply with the virus power of section 2.
 
 ====  ==========  =========  =============  ==========  =========  ===========
 Rail  Worst (mV)  Worst (%)  At 1.25 x (%)  Limit (mV)  Mean (mV)  Margin (mV)
 ====  ==========  =========  =============  ==========  =========  ===========
-VDD   12.38       1.97       2.46           15.12       2.00       2.74
-VSS   8.64        1.37       1.71           15.12       1.88       6.48
+VDD   12.04       1.91       2.39           15.12       1.98       3.08
+VSS   10.08       1.60       2.00           15.12       1.92       5.04
 ====  ==========  =========  =============  ==========  =========  ===========
 
 .. ir_report.py end drop
@@ -150,20 +150,18 @@ hot-spot region. The numbered squares are the worst points of section 5.
 .. figure:: ir_vdd.png
    :width: 640px
 
-   VDD drop at virus power (build/signoff/rbt, build of 646eb30)
+   VDD drop at virus power (build/signoff/record, build of 8be0995)
 
 .. figure:: ir_vss.png
    :width: 640px
 
-   VSS drop at virus power (build/signoff/rbt, build of 646eb30)
+   VSS drop at virus power (build/signoff/record, build of 8be0995)
 
-The worst VDD drop lies in the north strip above the bank array, under the
-VSS bump at (68.4, 116.7), where the three nearest VDD pads are each about
-50 um away. The checkerboard leaves every point under a pad of one rail at
-that distance from the other rail's pads. The record memories at the west
-edge come next on VDD and are the worst points on VSS. In the run of
-section 2 each draws about 3.2 mW in 88 um2 at the edge of the mesh, with a
-VSS bump beside them and the nearest VDD bump 36 to 46 um away.
+The worst VDD drop lies at the four record memories on the west edge, dense
+loads at the edge of the mesh with the nearest VDD bump 36 to 46 um away.
+The worst VSS drop lies in the south strip below the bank array, between
+x 64 and 86 um, among clock, scrubber and bank cells beside the VSS pad at
+(68.0, 16.4).
 
 =================
 5. Worst points
@@ -173,20 +171,20 @@ VSS bump beside them and the nearest VDD bump 36 to 46 um away.
 
 The five worst points of each rail, at least 5 um apart, are listed below from the same run. A cell with a flat name is given the unit of the nearest cell that kept its hierarchical name (marked nearest).
 
-=====  =========  =============  =================  =========================================================  ==================================================
-Point  Drop (mV)  Place (um)     Floorplan          Cell                                                       Unit
-=====  =========  =============  =================  =========================================================  ==================================================
-VDD 1  12.38      (8.4, 61.8)    g_record[1] macro  ``u_cmd_in.g_record[1].u_record.u_macro``                  ``u_cmd_in.g_record[1].u_record`` (rbt_sram_64x28)
-VDD 2  12.19      (71.3, 114.8)  north strip        ``clkload9``                                               ``u_lookup.g_bank[2].u_bank`` (rbt_bank), nearest
-VDD 3  11.59      (66.0, 114.8)  north strip        ``u_lookup.g_bank[6].u_bank.u_access_q[0]$_SDFFCE_PN0P_``  ``u_lookup.g_bank[6].u_bank`` (rbt_bank)
-VDD 4  11.53      (8.4, 71.9)    g_record[2] macro  ``u_cmd_in.g_record[2].u_record.u_macro``                  ``u_cmd_in.g_record[2].u_record`` (rbt_sram_64x28)
-VDD 5  11.50      (76.8, 114.8)  north strip        ``u_lookup.g_bank[6].u_bank.u_valid_q$_SDFF_PN0_``         ``u_lookup.g_bank[6].u_bank`` (rbt_bank)
-VSS 1  8.64       (8.4, 81.5)    g_record[3] macro  ``u_cmd_in.g_record[3].u_record.u_macro``                  ``u_cmd_in.g_record[3].u_record`` (rbt_sram_64x28)
-VSS 2  7.35       (8.4, 51.4)    g_record[0] macro  ``u_cmd_in.g_record[0].u_record.u_macro``                  ``u_cmd_in.g_record[0].u_record`` (rbt_sram_64x28)
-VSS 3  6.26       (8.4, 71.5)    g_record[2] macro  ``u_cmd_in.g_record[2].u_record.u_macro``                  ``u_cmd_in.g_record[2].u_record`` (rbt_sram_64x28)
-VSS 4  5.85       (18.3, 84.8)   west strip         ``sram_clock_11``                                          ``u_cmd_in`` (rbt_cmd_in), nearest
-VSS 5  5.67       (8.4, 61.4)    g_record[1] macro  ``u_cmd_in.g_record[1].u_record.u_macro``                  ``u_cmd_in.g_record[1].u_record`` (rbt_sram_64x28)
-=====  =========  =============  =================  =========================================================  ==================================================
+=====  =========  ============  =================  =========================================  ==================================================
+Point  Drop (mV)  Place (um)    Floorplan          Cell                                       Unit
+=====  =========  ============  =================  =========================================  ==================================================
+VDD 1  12.04      (8.4, 61.6)   g_record[1] macro  ``u_cmd_in.g_record[1].u_record.u_macro``  ``u_cmd_in.g_record[1].u_record`` (rbt_sram_64x28)
+VDD 2  11.51      (8.4, 71.6)   g_record[2] macro  ``u_cmd_in.g_record[2].u_record.u_macro``  ``u_cmd_in.g_record[2].u_record`` (rbt_sram_64x28)
+VDD 3  10.91      (8.4, 81.6)   g_record[3] macro  ``u_cmd_in.g_record[3].u_record.u_macro``  ``u_cmd_in.g_record[3].u_record`` (rbt_sram_64x28)
+VDD 4  10.82      (8.4, 51.6)   g_record[0] macro  ``u_cmd_in.g_record[0].u_record.u_macro``  ``u_cmd_in.g_record[0].u_record`` (rbt_sram_64x28)
+VDD 5  8.17       (18.3, 74.2)  west strip         ``sram_clock_10``                          ``u_cmd_in`` (rbt_cmd_in), nearest
+VSS 1  10.08      (75.3, 18.4)  south strip        ``clkload3``                               ``u_scrub`` (rbt_scrub), nearest
+VSS 2  9.54       (80.4, 18.4)  south strip        ``_83887__part2``                          ``u_scrub`` (rbt_scrub), nearest
+VSS 3  9.52       (70.1, 18.4)  south strip        ``wire231``                                ``u_cmd_in`` (rbt_cmd_in), nearest
+VSS 4  7.62       (64.8, 18.4)  south strip        ``_49230_``                                ``u_lookup.g_bank[1].u_bank`` (rbt_bank), nearest
+VSS 5  7.56       (85.6, 18.4)  south strip        ``_61576_``                                ``u_lookup.g_bank[2].u_bank`` (rbt_bank), nearest
+=====  =========  ============  =================  =========================================  ==================================================
 
 .. ir_report.py end worst
 
@@ -201,23 +199,23 @@ macros, so other cells are given a unit by their nearest named neighbour.
 The scoreboard, the acknowledgment matcher and the age matrix are the
 densest and busiest logic, and the timing hot spot. The placement holds them
 in the ``hot_spot`` region of the east region, centred on the midpoint of the
-VDD bump at (168.4, 66.7) and the VSS bump at (118.4, 66.7), at no more than
+VDD bump at (168.0, 66.4) and the VSS bump at (118.0, 66.4), at no more than
 the average density outside the macros (``flow/scripts/place.tcl``). The
 region is kept in the database after placement.
 
 .. ir_report.py begin hot
 
-The hot-spot region, (128.0, 70.7) to (185.7, 123.9) um and (128.0, 9.5) to (185.7, 62.7) um, 6135 um2, is compared below with the whole core in the final DEF of the build of 5a2babb. The whole-core density is taken over the core outside the macros and their 2 um halos, and a pitch is the mean over the region, the macro grid aside.
+The hot-spot region, (128.0, 70.4) to (184.9, 122.8) um and (128.0, 10.0) to (184.9, 62.4) um, 5959 um2, is compared below with the whole core in the final DEF of the build of 8be0995. The whole-core density is taken over the core outside the macros and their 2 um halos, and a pitch is the mean over the region, the macro grid aside.
 
 =========================================  ========  ==========
 Quantity                                   Hot spot  Whole core
 =========================================  ========  ==========
-cell density (taps, fill and decap aside)  53.8%     55.0%
-M5 VDD strap pitch (um)                    2.62      2.67
-M6 VDD strap pitch (um)                    2.66      2.68
-M7 VDD strap pitch (um)                    5.76      5.43
-M8 VDD strap pitch (um)                    3.95      3.98
-M9 VDD strap pitch (um)                    4.12      4.01
+cell density (taps, fill and decap aside)  53.5%     54.8%
+M5 VDD strap pitch (um)                    2.71      2.70
+M6 VDD strap pitch (um)                    2.75      2.67
+M7 VDD strap pitch (um)                    5.69      5.41
+M8 VDD strap pitch (um)                    4.03      3.96
+M9 VDD strap pitch (um)                    4.06      4.00
 =========================================  ========  ==========
 
 .. ir_report.py end hot

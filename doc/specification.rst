@@ -679,7 +679,7 @@ gives 43,013 at 40. The block is therefore about 14% below 50,000 instances,
 and no logic is added to reach that figure. The locked ceiling is 100,000
 cells.
 
-The measured counts of the build of commit 85edb51 (run 41 in runs/) are
+The measured counts of the build of commit 8be0995 (run 41 in runs/) are
 listed below. The ``logic_cells`` and ``synth_cells`` figures are those of
 sign-off's size check in that build's recorded run. The split of the final
 database is printed by ``scripts/cell_counts.tcl`` from
@@ -708,7 +708,8 @@ The clock tree holds the tree buffers and dummy loads, the local drivers and
 clock gate copies, the delay, root and SRAM clock buffers; 642 of its cells
 are the early-driver delays that the global-route stage adds (section 12).
 The functional ECO round sized up 20 slew drivers and added no cells, and
-the swap stage gave three drivers their SLVT twins. The hold buffers came
+the swap stage gave three slew drivers and 34 late clock cells their SLVT
+twins. The hold buffers came
 to 3,716 against the 3,700 estimated (9,872 in the build of 646eb30, before
 the scan chains were restitched after the tree), and the final standard
 cells take 8,574 um2 against 7,200. Timing and other measured figures are

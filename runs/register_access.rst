@@ -127,5 +127,77 @@ of 24 runs in 268 s, on the synthesized netlist of 81ffeb2 and on its chains
 stage's netlist, each run from three random starts and from all ones. It has not run on a routed
 netlist.
 
-The layout of 81ffeb2 is run 41 in the run table. Its results replace
-release 1.3's figures only once its ``make signoff`` has ended.
+4. Layout
+---------
+
+The layout of the new RTL is run 41 in the run table. ``make signoff`` of
+81ffeb2 ran in a fresh clone with an empty build folder from 11:37 to 13:43
+UTC through the final stage, 2 h 6 min at 8 threads (route 60 min, the
+functional ECO round 25 min, the shift round 2 min), and then stopped before
+the views, because signoff/rbt.sources.toml differed from the power stage's.
+The synthesized cell area is smaller than the frozen RTL's (43,013 logic
+cells against 43,669), so the floorplan, which starts at 52% and 1.4 to 1,
+gave a die of 185.976 x 132.840 um and new bump feed points. They were
+committed from the power stage's file.
+
+The ``--record`` run of that build failed only the electrical check, on four
+pins over the slew limit at SS, which the flow's own final extraction shows
+alike:
+
+.. code-block:: text
+
+   fail slew/func/SS: 4 pins over; worst _83917_/Y 0.3244 ns (at most 0.32), _65663_/A1 0.3232 ns (at most 0.32)
+   _77220_/B2    320.00  323.05   -3.05 (VIOLATED)
+   _83957_/Y     320.00  322.67   -2.67 (VIOLATED)
+
+Two are the BUFx2 port buffers of ``l2_req_data[17]`` and ``[57]``, and two
+are far loads of one BUFx3. At the route stage the buffers' outputs read 300
+and 315 ps and the far loads 367 ps. The functional round sized that net's
+BUFx2 up to a BUFx3, with 19 other drivers, and routed the touched nets
+again, and the new wires left all four a few ps over. The two port buffers
+drive constant outputs and stand at (2.5, 92.9) and (38.6, 117.5) um, about
+185 and 178 um of Manhattan distance from their south-edge pins at x 95.1 and
+99.0 um, so their nets are long. The swap stage (commit 85edb51)
+now gives the driver of each net that still breaks the limit its SLVT twin,
+which needs no new wire. On the same extraction the four read 276, 275, 308
+and 308 ps. The build of 85edb51 is the clone's build with the swap and
+final stages made again, in a second clone that copied the first one's
+stages. The stages before them have the same inputs in both commits.
+
+==========================  =============  =============
+Figure (sign-off)           81ffeb2        85edb51
+==========================  =============  =============
+slew pins over the limit    4              0
+setup, SS (func)            +15.3 ps       +15.3 ps
+hold, FF                    +7.8 ps        +7.8 ps
+power at the virus window   78.03 mW       78.03 mW
+IR drop, VDD                1.91%          1.91%
+==========================  =============  =============
+
+Sign-off then passed on the build of 85edb51 (``--record`` 27 checks,
+``--release`` 29 checks), but the own clock_tree check failed on it:
+
+.. code-block:: text
+
+   FAIL clock_tree: SS latest arrival 356 ps over 350 at u_lookup.g_bank[5].u_bank.written_row_q[14]$_SDFFCE_PN0P_/CLK; insertion earliest/mean/latest and skew (ps) SS 278/313/356/78, TT 205/236/276/71, FF 163/192/230/67
+
+Of 9,477 registers, 85 were reached later than 350 ps, behind 35 clock
+gates whose clock arrived at 303 to 311 ps. The swap stage (commit 8be0995)
+now gives the clock gate or buffer that drives each register later than
+345 ps, and the cell that drives its clock input, their SLVT twins, and
+takes the swaps back if hold at FF falls below 2 ps. It swapped 34 cells,
+left no register later than 350 ps and read hold at FF at +10.24 ps. The
+build of 8be0995 is the build of 85edb51 with the swap and final stages made
+again in a third clone.
+
+===============================  =============  =============
+Figure                           85edb51        8be0995
+===============================  =============  =============
+clock_tree at SS (latest/mean/   356/313/278,   345/312/278,
+earliest, spread), ps            78             67
+clock_tree at TT                 276/236/205,   268/236/205,
+                                 71             63
+clock_tree at FF                 230/192/163,   225/192/163,
+                                 67             62
+SLVT cells                       384            418
+===============================  =============  =============

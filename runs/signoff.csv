@@ -11,10 +11,10 @@ rbt,core_area_um2,24021.1
 rbt,die_area_um2,24705.1
 rbt,excepted_endpoints,276
 rbt,exceptions,8
-rbt,hold_slack_ns,0.007795
+rbt,hold_slack_ns,0.010235
 rbt,max_delays_ns,1.176
 rbt,period_ns,1.176
-rbt,power_mw,78.0251
+rbt,power_mw,78.0624
 rbt,setup_slack_ns,0.015285
 rbt,synth_cells,47619
 rbt,timed_endpoints,42052
