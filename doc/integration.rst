@@ -4,14 +4,14 @@ Putty-RBT integration notes
 
 Putty-RBT is a flat hard block, one per die, placed under the die's bump
 array with its pins on the four edges that face the units it talks to. It is
-186.732 um wide and 133.380 um high (1.4 to 1), with eight
+185.976 um wide and 132.840 um high (1.4 to 1), with eight
 ``fakeram_256x64`` surface-table banks and four ``fakeram7_64x28`` record
 memories inside. The ports, formats and registers are specified in the
 document "Putty-RBT interface".
 
-The figures in sections 1 to 9 are those of the build of 5a2babb (release
-1.2, commit 6cc75bf), from its stages, its release sign-off run, the block's
-own checks and its hand-off views. Section 10 gives the status of the
+The figures in sections 1 to 9 are those of the build of 8be0995 (release
+1.4, commit 8af02a9), from its stages, its sign-off runs, the block's own
+checks and its hand-off views. Section 10 gives the status of the
 release.
 
 =============
@@ -27,7 +27,7 @@ The specification limits the core clock insertion delay to 350 ps and its
 skew to 80 ps. The command processor, the dispatcher and the L2 build their
 clock trees to this insertion, so that their port timing holds. The block's
 own ``clock_tree`` check takes the late arrival of the core clock at all
-9,462 register and SRAM clock pins, with each corner's sign-off SPEF. It
+9,477 register and SRAM clock pins, with each corner's sign-off SPEF. It
 judges the latest arrival against 350 ps and the skew, from earliest to
 latest, against 80 ps. Its figures are listed below.
 
@@ -35,31 +35,35 @@ latest, against 80 ps. Its figures are listed below.
 Corner  Earliest   Mean (ps)   Latest     Skew (ps)   SRAM clock pins
         (ps)                   (ps)                   (ps)
 ======  =========  ==========  =========  ==========  ===================
-SS      269.3      301.4       341.1      71.8        269 to 341
-TT      198.7      227.0       263.0      64.3        199 to 263
-FF      158.4      184.9       218.2      59.8        158 to 218
+SS      278.3      312.3       345.0      66.7        278 to 340
+TT      205.1      235.5       268.1      63.0        205 to 267
+FF      163.3      191.9       225.1      61.8        163 to 225
 ======  =========  ==========  =========  ==========  ===================
 
-The check passes in this build. The latest arrival is 341.1 ps at SS,
-within the 350 ps limit, and the skew is at most 71.8 ps (SS), within 80 ps
-at every corner. At every corner both the latest and the earliest arrival
-are at SRAM clock pins. The macros that set them are listed below.
+The check passes in this build. The latest arrival is 345.0 ps at SS,
+within the 350 ps limit, and the skew is at most 66.7 ps (SS), within 80 ps
+at every corner. The swap stage gave the 34 clock gates and buffers that
+drove registers later than 345 ps at SS, or fed such a driver, their SLVT
+twins (specification, section 12.1). The earliest arrival is at an SRAM
+clock pin at every corner, and the latest at a register at SS and TT and at
+an SRAM clock pin at FF. The pins that set them are listed below.
 
 ======  ==============================================  ==============================================
 Corner  Latest                                          Earliest
 ======  ==============================================  ==============================================
-SS      ``u_lookup.g_bank[2].u_bank.u_sram.u_macro``    ``u_lookup.g_bank[0].u_bank.u_sram.u_macro``
-TT      ``u_lookup.g_bank[2].u_bank.u_sram.u_macro``    ``u_lookup.g_bank[0].u_bank.u_sram.u_macro``
-FF      ``u_lookup.g_bank[2].u_bank.u_sram.u_macro``    ``u_lookup.g_bank[0].u_bank.u_sram.u_macro``
+SS      ``u_lookup.g_bank[1].u_bank.a_access_q[9]``     ``u_lookup.g_bank[1].u_bank.u_sram.u_macro``
+TT      ``u_lookup.g_bank[1].u_bank.a_access_q[9]``     ``u_lookup.g_bank[1].u_bank.u_sram.u_macro``
+FF      ``u_lookup.g_bank[5].u_bank.u_sram.u_macro``    ``u_lookup.g_bank[1].u_bank.u_sram.u_macro``
 ======  ==============================================  ==============================================
 
 Tree buffers are moved out of the routing channels and the hot spot. A moved
 buffer of the last level whose leaf buffers lie more than 30 um away gets a
 copy on the same input net, named with the suffix ``_split`` and placed
 nearer those leaves, and each leaf takes the nearer of the two. In this build
-four buffers are split in this way, ``clkbuf_5_2_0_core_clk``,
-``clkbuf_5_19_0_core_clk``, ``clkbuf_5_29_0_core_clk`` and
-``clkbuf_5_31_0_core_clk`` (the tree stage's log); eight more had no place
+six buffers are split in this way, ``clkbuf_5_8_0_core_clk``,
+``clkbuf_5_9_0_core_clk``, ``clkbuf_5_19_0_core_clk``,
+``clkbuf_5_25_0_core_clk``, ``clkbuf_5_30_0_core_clk`` and
+``clkbuf_5_31_0_core_clk`` (the tree stage's log); five more had no place
 for a copy outside the area and at least 20 um nearer their far leaves, and
 stay whole.
 
@@ -72,12 +76,12 @@ register farthest from it. Its limit on that distance is 58.8 ps on
 Clock       Corner  Port registers  Mean arrival  Farthest from the
                                     (ps)          mean (ps)
 ==========  ======  ==============  ============  ===================
-core_clk    SS      572             280.4         27.8
-core_clk    TT      572             211.6         25.6
-core_clk    FF      572             172.6         24.7
-fabric_clk  SS      63              283.5         11.1
-fabric_clk  TT      63              209.5         8.1
-fabric_clk  FF      63              166.2         6.5
+core_clk    SS      570             290.7         26.7
+core_clk    TT      570             219.6         22.6
+core_clk    FF      570             179.2         23.3
+fabric_clk  SS      63              267.8         15.8
+fabric_clk  TT      63              200.6         11.6
+fabric_clk  FF      63              162.2         9.4
 ==========  ======  ==============  ============  ===================
 
 =================
@@ -112,14 +116,14 @@ listed below.
 ============  ======  ==========  ==============================================
 Check         Corner  Slack (ps)  Path
 ============  ======  ==========  ==============================================
-output setup  SS      +47.2       ``u_core_reset.stage_q[1]`` to
-                                  ``d2d_req_valid``
-setup         SS      +10.5       ``u_scoreboard.select_entry_q[0]`` to
-                                  ``u_release.queue_q[109]``
-hold          FF      +7.0        ``u_scoreboard.tag_q[504]`` to the scan
-                                  input of ``u_scoreboard.tag_q[543]``
-output hold   FF      +55.6       ``u_msg.l2_req_data[4]`` to
-                                  ``l2_req_data[4]``
+output setup  SS      +21.5       ``u_core_reset.stage_q[1]`` to
+                                  ``d2d_ack2_ready``
+setup         SS      +15.3       ``u_regs.dbg_rec_entry[0]`` to
+                                  ``u_regs.entry_q[5]``
+hold          FF      +10.2       ``u_lookup.g_bank[6].u_bank.result_row[18]``
+                                  to ``sram_wd_q[18]`` of the same bank
+output hold   FF      +50.7       ``u_msg.l2_req_data[5]`` to
+                                  ``l2_req_data[5]``
 ============  ======  ==========  ==============================================
 
 =================
@@ -222,7 +226,7 @@ shift      ``test_mode`` high, which holds both internal resets released,
 The chains are restitched once the clock tree is built. The flops are taken
 by local clock driver, with the drivers in a serpentine over bands of 20 um
 from south to north, so that consecutive flops share a driver wherever the
-balance allows. In this build 8,275 of the 9,515 hops from one flop to the
+balance allows. In this build 8,266 of the 9,530 hops from one flop to the
 next share a local clock driver. The chains, as ``build/stages/scan_chains.txt``
 of the build lists them, are given below. Each SDFH flop inverts the bit it
 shifts, and the lockup latch does not.
@@ -230,26 +234,26 @@ shifts, and the lockup latch does not.
 =======  ===========  ==========================================================
 Chain    Flops        Content
 =======  ===========  ==========================================================
-0 to 3   1,191 each   core domain, by local clock driver
-4 to 6   1,190 each   core domain, by local clock driver
-7        1,190        1,112 core-domain flops by local clock driver, then the
-                      lockup latch ``scan_lockup`` and the 78 fabric-domain
+0 to 2   1,193 each   core domain, by local clock driver
+3 to 6   1,192 each   core domain, by local clock driver
+7        1,192        1,113 core-domain flops by local clock driver, then the
+                      lockup latch ``scan_lockup`` and the 79 fabric-domain
                       flops, ending on ``u_ahb.state_q[0]``
 =======  ===========  ==========================================================
 
 The lockup latch is transparent while the core clock is low and absorbs the
 skew between the two trees in shift mode. The last chain ends on the AHB
 state register, so that the flop that ``scan_out[7]`` leaves from does not
-depend on placement. The block's own ``scan_shift`` check shifted 20,596 bits
-through all 9,524 flops of the final netlist with no mismatch.
+depend on placement. The block's own ``scan_shift`` check shifted 20,629 bits
+through all 9,539 flops of the final netlist with no mismatch.
 
 When a chain's ``scan_out`` port moves to a new last flop, the net of the
 old last flop keeps its functional loads and is renamed
-``scan_out_N_net`` by the restitching. In this build it renamed six such
+``scan_out_N_net`` by the restitching. In this build it renamed four such
 nets (the tree stage's log does not name their chains), and the final stage
 found none left to rename.
 
-The scan stage leaves the nine flops below out of the chains.
+The scan stage leaves the eleven flops below out of the chains.
 
 ==============================================  ==================================
 Flop                                            Reason given by the scan stage
@@ -257,14 +261,18 @@ Flop                                            Reason given by the scan stage
 ``u_core_reset.stage_q[0]``, ``stage_q[1]``     asynchronous clear, no scan twin
 ``u_fabric_reset.stage_q[0]``, ``stage_q[1]``   asynchronous clear, no scan twin
 ``u_ahb.early_q``                               asynchronous clear, no scan twin
+``u_bridge.core_reset_capture_q``               asynchronous clear, no scan twin
 ``u_bridge.u_request_sync.capture_q``           synchronizer's first stage
 ``u_bridge.u_acknowledge_sync.capture_q``       synchronizer's first stage
 ``u_bridge.u_core_reset_sync.capture_q``        synchronizer's first stage
 ``u_bridge.u_fabric_reset_sync.capture_q``      synchronizer's first stage
+``u_bridge.u_reset_seen_sync.capture_q``        synchronizer's first stage
 ==============================================  ==================================
 
-This is the list of the specification, section 7.3. The ``capture_q``
-flops are the ones that sample the other domain. The later synchronizer
+This is the list of the specification, section 7.3. The flops that sample
+the other domain are ``u_bridge.core_reset_capture_q`` and the ``capture_q``
+flops other than ``u_bridge.u_core_reset_sync.capture_q``, which is the
+second flop of the core reset crossing. The later synchronizer
 stages, such as ``u_bridge.u_request_sync.stage_q[0]`` and
 ``u_bridge.u_acknowledge_sync.stage_q[0]``, are scan flops, and so is
 ``u_epoch.stage_q[0]``, which is a stage of the message build.
@@ -281,7 +289,7 @@ power grid assumes VDD and VSS bumps that alternate in a checkerboard on a
 50 um grid centred on the block, six of each, so adjacent bumps are 50 um
 apart. Each bump must provide a landing pad of 16 um that contacts every M9
 strap crossing it over the whole overlap. This is a package assumption. The
-block's IR analysis models each bump as such a pad, with 280 feed points
+block's IR analysis models each bump as such a pad, with 240 feed points
 per rail. The specification, section 11.1, notes that a single feed point
 per bump would exceed the block's drop limit. The pad centres are listed in
 the document "Putty-RBT virus IR report", section 1.2.
@@ -296,10 +304,10 @@ combinational group of the power report.
 ==========  ===============  =====  =========  =====  =====  ======  ======
 Run         Source           Clock  Registers  Logic  Cells  Macros  Total
 ==========  ===============  =====  =========  =====  =====  ======  ======
-virus       sign-off         6.65   6.31       8.91   21.87  56.35   78.22
+virus       sign-off         6.78   6.33       8.61   21.72  56.34   78.06
             ``power``
-virus       ``power_ratio``  6.52   6.22       8.32   21.06  29.03   50.09
-workload    ``power_ratio``  6.28   4.61       3.31   14.19  29.07   43.26
+virus       ``power_ratio``  6.65   6.25       8.07   20.97  29.03   50.00
+workload    ``power_ratio``  6.40   4.63       3.30   14.34  29.07   43.41
 ==========  ===============  =====  =========  =====  =====  ======  ======
 
 Sign-off's figure uses extracted wires. Its macro power is Liberty's figure
@@ -307,7 +315,7 @@ from an abstract model, to which sign-off adds the specification's budget of
 3.0 mW for each ``fakeram_256x64`` and 0.8 mW for each ``fakeram7_64x28``.
 The block's own ``power_ratio`` check estimates wires from placement, counts
 the macros at Liberty's figure alone and compares the standard cells over
-2,999 cycles of each testbench window. The virus draws 1.484 times the
+2,999 cycles of each testbench window. The virus draws 1.462 times the
 workload's standard-cell power, against the specification's 1.20. The die's
 supply should be sized for the sign-off figure.
 
@@ -321,10 +329,10 @@ The drop that sign-off measures at the virus power is listed below.
 =====  =========  ========  ===================================================
 Rail   Drop (mV)  Drop (%)  Worst point
 =====  =========  ========  ===================================================
-VDD    12.4       1.97      ``u_cmd_in.g_record[1].u_record.u_macro`` at
-                            (8.395, 61.824)
-VSS    8.64       1.37      ``u_cmd_in.g_record[3].u_record.u_macro`` at
-                            (8.395, 81.504)
+VDD    12.0       1.91      ``u_cmd_in.g_record[1].u_record.u_macro`` at
+                            (8.395, 61.584)
+VSS    10.1       1.60      ``clkload3`` (a clock tree dummy load) at
+                            (75.33, 18.36)
 =====  =========  ========  ===================================================
 
 The package, the bumps and the die above the block add their own drop to
@@ -344,12 +352,12 @@ check.
 =====  ============
 Layer  Wire (mm)
 =====  ============
-M2     105.3
-M3     219.8
-M4     138.9
-M5     136.8
-M6     75.6
-M7     62.1
+M2     103.4
+M3     211.4
+M4     135.8
+M5     131.3
+M6     73.2
+M7     53.7
 =====  ============
 
 No layer up to M9 is left free above the block. The mesh straps cover 76% of
@@ -380,11 +388,13 @@ known limits of the views.
   can cross the block.
 * The Liberty models carry no OCV. Their setup and hold margins are those of
   the block without derates, so with OCV they are optimistic at the inputs
-  by up to 36.8 ps of setup and 23.4 ps of hold at SS.
+  by up to 40.0 ps of setup and 25.0 ps of hold at SS.
 * The Liberty models give each output one clock-to-output arc, from the
   latest path. The earliest clock to output at the top is therefore too
-  late, by up to 326.5 ps at SS, 258.5 ps at TT and 222.9 ps at FF in the
-  model comparison of the run record "Hand-off views", section 4. Hold into
+  late, by up to 407.8 ps at SS, 316.0 ps at TT and 266.4 ps at FF in the
+  model comparison that ``make views`` wrote for this build
+  (``build/views/work/model_check.rst``; the run record "Hand-off views",
+  section 4, describes the comparison). Hold into
   the units behind the block's outputs must be timed flat, with the netlist
   and SPEF views.
 
@@ -418,30 +428,21 @@ report".
 10. Status
 =============
 
-The RTL on main differs from release 1.3's in the register path: the debug
-reads have a bounded wait under any traffic, and the register bridge holds
-across a core reset of any length (the interface specification, sections
-8.1, 9.2 and 9.3). Its layout has not been built to the end, so main is not
-signed off, and the figures of this document are release 1.3's.
+Release 1.4 is commit 8af02a9, signed off on the build of 8be0995 (run 41
+in the run records). Its RTL bounds the wait of the debug reads under any
+traffic and holds the register bridge across a core reset of any length (the
+interface specification, sections 8.1, 9.2 and 9.3). The release sign-off
+run of that build gives SIGNOFF PASS with 29 checks, and every own
+check of the block passes, so the release is signed off. Setup at SS is
++15.3 ps in the functional mode, hold at FF is +10.2 ps, no pin exceeds the
+slew limit, and the IR drop at the virus power of 78.06 mW is 1.91%
+(12.0 mV) on VDD and 1.60% (10.1 mV) on VSS. The own ``clock_tree`` check,
+read from sign-off's SPEF on the final database, passes against 350 ps and
+80 ps with the core clock insertion below (earliest, mean and latest, then
+the skew). The neighbours should build to the mean.
 
-Release 1.3 is commit f8f15f9, signed off on the build of 4d62bcb, which
-one uninterrupted ``make signoff`` made in a fresh clone (run 40 in the run
-records). Both commits keep the flow of 5a2babb, the build of release 1.2
-(commit 6cc75bf), and run 40 gave the same final DEF, netlist and views
-(apart from the paths and commits in their headers) and the same sign-off
-figures, so the figures of this document, taken from the build of 5a2babb,
-are release 1.3's as well. Release 1.2 is commit 6cc75bf. Its figures come
-from the build of 5a2babb, whose flow 6cc75bf leaves unchanged, because
-6cc75bf changes only records and report scripts. The release sign-off run of that build gives SIGNOFF
-PASS with 29 checks, and every own check of the block passes, so the
-release is signed off. Setup at SS is +10.49 ps in the functional mode, hold
-at FF is +7.03 ps, no pin exceeds the slew limit, and the IR drop at the
-virus power of 78.22 mW is 1.97% (12.38 mV) on VDD and 1.37% (8.64 mV) on
-VSS. The own ``clock_tree`` check, read from sign-off's SPEF on the final
-database, passes against 350 ps and 80 ps with the core clock insertion
-below (earliest, mean and latest, then the skew). The neighbours should
-build to the mean.
+- SS 278, 312 and 345 ps, skew 67 ps
+- TT 205, 236 and 268 ps, skew 63 ps
+- FF 163, 192 and 225 ps, skew 62 ps
 
-- SS 269, 301 and 341 ps, skew 72 ps
-- TT 199, 227 and 263 ps, skew 64 ps
-- FF 158, 185 and 218 ps, skew 60 ps
+Release 1.3 (commit f8f15f9) and the earlier releases are superseded.

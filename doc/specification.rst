@@ -649,10 +649,14 @@ the wires of the nets whose pins changed or moved, routes them again by
 incremental global and detailed routing, and extracts the result. The clock
 tree is left as built.
 
-The last stage (eco) makes threshold-voltage swaps alone, with a setup margin
-of 5 ps, because an LVT cell and its SLVT twin share their layout and need no
-new wires. Flops stay LVT. The stage stops if the repair adds or removes a
-cell or makes any change other than such a swap.
+The last stage (eco) makes threshold-voltage swaps alone, because an LVT
+cell and its SLVT twin share their layout and need no new wires. It repairs
+setup with a margin of 5 ps. It then gives its SLVT twin to the driver of
+each net that still breaks the slew limit at SS, and to each clock gate or
+buffer that drives a register later than 345 ps at SS, together with the
+cell that feeds its clock input. The clock swaps are taken back if hold at
+FF falls below 2 ps. Flops stay LVT. The stage stops if the repair adds or
+removes a cell or makes any change other than such a swap.
 
 =============
 13. Sizing

@@ -151,4 +151,14 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
       release 1.3, SIGNOFF
       PASS, every own check
       passes
+41    make signoff of         +15.29 ps    0          +10.24 ps   0         0 router,   14,656      register_access.rst,
+      81ffeb2 (register                                                     deck pass               signoff.csv
+      access mend) to the
+      final stage; swap
+      stage again for
+      85edb51 (slew misses)
+      and 8be0995 (late
+      clock sinks); release
+      1.4, SIGNOFF PASS,
+      every own check passes
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================

@@ -201,3 +201,13 @@ clock_tree at FF                 230/192/163,   225/192/163,
                                  67             62
 SLVT cells                       384            418
 ===============================  =============  =============
+
+The ``--record`` run of the build of 8be0995 ended SIGNOFF PASS with 27
+checks and wrote runs/signoff.csv (setup +15.3 ps at SS, hold +10.2 ps at
+FF, 78.06 mW, IR drop 1.91% on VDD and 1.60% on VSS). The ``--release`` run
+from the main checkout at 8af02a9 on that build ended SIGNOFF PASS with 29
+checks, the lock compared, and every own check passed on its final
+database: four-state (11 of 11), scan_shift (9,539 flops, 0 of 20,629 bits
+wrong), clock_tree, vt_share (0.7%), outline (1.4000, 51.83%) and
+power_ratio (1.462). That build is release 1.4. ``make views`` built and
+checked its views.

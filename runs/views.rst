@@ -22,6 +22,14 @@ before sign-off. The views of the build of 5a2babb (release 1.2) were built
 and checked there, and the comparison of the timing models with the block's
 flat timing found two kinds of miss, given in section 4.
 
+The views of the build of 8be0995 (release 1.4) were built and checked by
+``make views`` in the same way, and its model comparison found the same two
+kinds of miss: without OCV the models are optimistic by up to 40.0 ps of
+setup and 25.0 ps of hold at SS, and the earliest clock to output is up to
+407.8 ps late at SS, 316.0 ps at TT and 266.4 ps at FF. The figures and
+tables below are those of the build of 5a2babb, and the view check cases of
+section 5 were not run on the views of release 1.4.
+
 1. Views
 --------
 
