@@ -37,6 +37,7 @@ signoff/pending is empty. Open and known:
 - The LEF abstract obstructs M1 to M9 (the block's M8 and M9 mesh), and the Liberty models carry no OCV and only the latest clock-to-output arc (runs/views.rst). `make views` built and checked this build's views, with the model comparison (OCV up to 40.0 ps of setup and 25.0 ps of hold at SS; earliest clock to output up to 407.8 ps late at SS); the views record itself describes release 1.3's views.
 - Sign-off adds the specification's macro budget to each fakeram's own Liberty power (56.3 mW of macros against the specification's 27.2 mW), the more severe reading; the IR figure is met with it. The M7 straps over the hot spot stand at the core's pitch, not doubled as the plan had it; IR is met without them.
 - The functional ECO round's reroute can leave slews a few ps over the limit, and the swap stage then swaps their drivers to SLVT; a net that such a swap cannot mend would stay a miss. Two port buffers of constant L2 request bits stand about 180 um from their pins.
+- The ECO round's hold repair runs before its detailed route, so a new wire can leave a small hold miss for the next round (run 39a); the swap stage repairs no hold and takes its clock swaps back if hold at FF falls below 2 ps.
 
 ## Documents
 
