@@ -262,8 +262,7 @@ it was high is lost.
   a record read holds allocation back for a cycle (section 8.5).
 * ``be_wn_ready`` falls when the four-entry notification queue cannot take
   two more notifications. In a stream without bank conflicts and without
-  table reads it stays high once the stream has run for 256 cycles after an
-  idle cycle.
+  table reads it stays high.
 * ``l2_ack_ready`` and the three ``d2d_ackK_ready`` are high whenever the
   core is out of reset and the clearing sweep has ended.
 
@@ -425,7 +424,9 @@ is outside the window.
 ----------------
 
 The reset number is four bits held in flops that no reset clears. It
-advances by one, modulo 16, when each core reset ends. Every request carries
+advances by one, modulo 16, when each core reset ends. It advances at the
+first core edge after the internal reset ends, so a core reset that asserts
+again before that edge advances it once with the last. Every request carries
 it and every acknowledgment must echo it, so acknowledgments of requests
 sent before a core reset are dropped after it. Its value after power-up is
 arbitrary. A simulation must therefore give these flops a known value at time
@@ -538,16 +539,18 @@ debug read, and last to a scrub that is not urgent. A debug read that has
 waited 15 cycles after the clearing sweep goes ahead of notifications and
 lookups: none is granted on its bank until the read has its slot.
 
-A stream has no bank conflicts when, in every cycle t, the lookup and the
-notification granted in t and those granted in t - 4 use four different banks.
+A stream has no bank conflicts when a lookup and a notification are granted
+in every cycle and those granted in t and in t - 4 use four different banks.
 For example, lookups to banks 0, 1, 2, 3, 1, 0, 3, 2 repeated and
 notifications to banks 4, 5, 6, 7, 5, 4, 7, 6 repeated have no conflicts at
 any offset between the two streams. A bank pattern that repeats every 8
 cycles also leaves each bank's free slots in pairs t and t + 4. In idle
 cycles, however, the scrubber reads rows and writes covered ones back four
 cycles later, and those write-backs can take slots of a stream that starts
-then. Once such a stream has run for 256 cycles after an idle cycle, scrub
-write-backs no longer take a slot from it.
+then. A beat that such a write-back delays, or one cycle without a beat at
+either port, can make the example's beat at position i + 3 meet the
+write-back of the one at i, and the stream can then lose every third cycle
+until another lost cycle ends it.
 
 6.3 Stalls
 ----------

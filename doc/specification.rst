@@ -758,8 +758,7 @@ The RTL was frozen at commit 90e0115 (scoreboard depth 40). A later change
 to rtl/ needs a reason from a sign-off report, a review or a failing test,
 and each such change is recorded in runs/ with that reason.
 
-The register path has changed once since, in commits 362ebd2 and 81ffeb2,
-for two faults that failing bench sections showed: debug reads that waited
-as long as the traffic lasted, and a short core reset that repeated or lost
-a register access. The run record "Register access after the RTL freeze"
-gives the failing lines, the mends and the runs.
+rtl/ differs from the freeze in commits 362ebd2 and 81ffeb2, both in the
+register path (``rbt_cmd_in``, ``rbt_lookup``, ``rbt_bridge``, and ``rbt``,
+which gives the bridge the ``core_rst_n`` pin). The run record "Register
+access after the RTL freeze" gives their reasons and runs.

@@ -9,13 +9,16 @@ source [file join [file dirname [info script]] hold.tcl]
 set reports $stages/reports
 file mkdir $reports
 
-# In shift mode one clock drives both trees, and the fabric tree is about
-# 100 ps shorter than the core tree, so the bridge's crossings and the
-# fabric-side outputs miss hold. The functional mode leaves those paths
-# asynchronous and cannot see them, so this session reads the shift
-# constraints alone: OpenSTA cannot switch modes within a session. The
-# margin is the functional repair's, since most paths are timed in both
-# modes and a larger one here buffers thousands of them.
+# In shift mode one clock, scan_clk, drives both trees. The tree stage
+# delays the fabric root until the fabric tree's mean arrival is within
+# 10 ps of the core tree's at SS, but single registers of the two trees
+# still differ by up to the trees' spread, so a few paths can miss hold in
+# this mode alone: the bridge's crossings, which the functional mode leaves
+# asynchronous, and the reset ports' removal checks, timed here against
+# scan_clk. The functional constraints cannot show these misses, so this
+# session reads the shift constraints alone: OpenSTA cannot switch modes
+# within a session. The margin is the functional repair's, since most paths
+# are timed in both modes and a larger one here buffers thousands of them.
 read_corner_libraries
 read_db $stages/cts.odb
 source $platform/setRC.tcl

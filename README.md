@@ -8,7 +8,7 @@ The picture shows the placement of the routed block of release 1.4 (build of 8be
 
 ## Status
 
-Release 1.4 is commit 8af02a9, and it is **signed off**: `signoff run signoff/rbt.toml --release` on its build ends SIGNOFF PASS (29 checks pass, the lock compared; frozen, antenna, rebuilt, levels and faults have nothing to judge), and every own check of the project passes on the same final database (four-state, scan_shift, clock_tree, vt_share, outline, power_ratio). Its RTL differs from release 1.3's: the debug reads (TABLE_LO and RECORD0) now wait a bounded time under any traffic, and the register bridge holds across a core reset of any length, for two faults that failing bench sections showed (runs/register_access.rst). The build is of 8be0995 (run 41): `make signoff` of 81ffeb2 in a fresh clone with an empty build folder made every stage through the final one in 2 h 6 min at 8 threads, and the swap and final stages were made again for 85edb51 and 8be0995 in clones that copied its stages, since the commits between change no input of the earlier stages. 85edb51 mends four pins a few ps over the slew limit and 8be0995 the latest clock arrival at SS (356 ps against 350 on the build of 85edb51), both in the swap stage by threshold-voltage swaps. The `--record` run of the build (SIGNOFF PASS, 27 checks) wrote runs/signoff.csv. Release 1.3 (f8f15f9) and the earlier ones are superseded.
+Release 1.4 is commit 8af02a9, and it is **signed off**: `signoff run signoff/rbt.toml --release` on its build ends SIGNOFF PASS (29 checks pass, the lock compared; frozen, antenna, rebuilt, levels and faults have nothing to judge), and every own check of the project passes on the same final database (four-state, scan_shift, clock_tree, vt_share, outline, power_ratio). Its RTL differs from release 1.3's: the debug reads (TABLE_LO and RECORD0) now wait a bounded time under any traffic, and the register bridge holds across a core reset of any length (specification section 15). The build is of 8be0995 (run 41): `make signoff` of 81ffeb2 in a fresh clone with an empty build folder made every stage through the final one in 2 h 6 min at 8 threads, and the swap and final stages were made again for 85edb51 and 8be0995 in clones that copied its stages, since the commits between change no input of the earlier stages. 85edb51 mends four pins a few ps over the slew limit and 8be0995 the latest clock arrival at SS (356 ps against 350 on the build of 85edb51), both in the swap stage by threshold-voltage swaps. The `--record` run of the build (SIGNOFF PASS, 27 checks) wrote runs/signoff.csv. Release 1.3 (f8f15f9) and the earlier ones are superseded.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
