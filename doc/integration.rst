@@ -9,9 +9,9 @@ array with its pins on the four edges that face the units it talks to. It is
 memories inside. The ports, formats and registers are specified in the
 document "Putty-RBT interface".
 
-The figures in sections 1 to 9 are those of the build of 8be0995 (release
-1.4, commit 8af02a9), from its stages, its sign-off runs, the block's own
-checks and its hand-off views. Section 10 gives the status of the
+The figures in sections 1 to 9 are those of the build of 01995d3 (release
+1.5, run 42 in the run records), from its stages, its sign-off runs, the
+block's own checks and its hand-off views. Section 10 gives the status of the
 release.
 
 =============
@@ -428,8 +428,8 @@ report".
 10. Status
 =============
 
-Release 1.4 is commit 8af02a9, signed off on the build of 8be0995 (run 41
-in the run records). Its RTL bounds the wait of the debug reads under any
+Release 1.5 is commit 01995d3, signed off on its own build from a clean
+checkout (run 42 in the run records). Its RTL bounds the wait of the debug reads under any
 traffic and holds the register bridge across a core reset of any length (the
 interface specification, sections 8.1, 9.2 and 9.3). The release sign-off
 run of that build gives SIGNOFF PASS with 29 checks, and every own
@@ -445,4 +445,4 @@ the skew). The neighbours should build to the mean.
 - TT 205, 236 and 268 ps, skew 63 ps
 - FF 163, 192 and 225 ps, skew 62 ps
 
-Release 1.3 (commit f8f15f9) and the earlier releases are superseded.
+Release 1.4 (commit 8af02a9) and the earlier releases are superseded.

@@ -60,7 +60,7 @@ single feed point per bump would exceed the limit.
 
 .. ir_report.py begin pads
 
-The bump pads and feed points of the build of 8be0995 are listed below (build/stages/VDD.vsrc, VSS.vsrc and .feeds).
+The bump pads and feed points of the build of 01995d3 are listed below (build/stages/VDD.vsrc, VSS.vsrc and .feeds).
 
 ====  ====  ===========  =======================================================================================
 Rail  Pads  Feed points  Pad centres (um)
@@ -93,7 +93,7 @@ stands. The two parts are shown apart below.
 
 .. ir_report.py begin power
 
-The power of the sign-off run build/signoff/record on the build of 8be0995 is given below, averaged over the virus window from 1380 to 4908 ns, 3528 ns or 3000 core cycles. Sign-off counted 3528 ns of the run.
+The power of the sign-off run build/signoff/record on the build of 01995d3 is given below, averaged over the virus window from 1380 to 4908 ns, 3528 ns or 3000 core cycles. Sign-off counted 3528 ns of the run.
 
 ========================================  ==========
 Group                                     Power (mW)
@@ -131,7 +131,7 @@ measured here, because the voltage files give the cell pins alone.
 
 .. ir_report.py begin drop
 
-The static drop of each rail in the sign-off run build/signoff/record on the build of 8be0995 is listed below, at the SS corner's supply with the virus power of section 2.
+The static drop of each rail in the sign-off run build/signoff/record on the build of 01995d3 is listed below, at the SS corner's supply with the virus power of section 2.
 
 ====  ==========  =========  =============  ==========  =========  ===========
 Rail  Worst (mV)  Worst (%)  At 1.25 x (%)  Limit (mV)  Mean (mV)  Margin (mV)
@@ -150,12 +150,12 @@ hot-spot region. The numbered squares are the worst points of section 5.
 .. figure:: ir_vdd.png
    :width: 640px
 
-   VDD drop at virus power (build/signoff/record, build of 8be0995)
+   VDD drop at virus power (build/signoff/record, build of 01995d3)
 
 .. figure:: ir_vss.png
    :width: 640px
 
-   VSS drop at virus power (build/signoff/record, build of 8be0995)
+   VSS drop at virus power (build/signoff/record, build of 01995d3)
 
 The worst VDD drop lies at the four record memories on the west edge, dense
 loads at the edge of the mesh with the nearest VDD bump 36 to 46 um away.
@@ -205,7 +205,7 @@ region is kept in the database after placement.
 
 .. ir_report.py begin hot
 
-The hot-spot region, (128.0, 70.4) to (184.9, 122.8) um and (128.0, 10.0) to (184.9, 62.4) um, 5959 um2, is compared below with the whole core in the final DEF of the build of 8be0995. The whole-core density is taken over the core outside the macros and their 2 um halos, and a pitch is the mean over the region, the macro grid aside.
+The hot-spot region, (128.0, 70.4) to (184.9, 122.8) um and (128.0, 10.0) to (184.9, 62.4) um, 5959 um2, is compared below with the whole core in the final DEF of the build of 01995d3. The whole-core density is taken over the core outside the macros and their 2 um halos, and a pitch is the mean over the region, the macro grid aside.
 
 =========================================  ========  ==========
 Quantity                                   Hot spot  Whole core

@@ -683,7 +683,7 @@ gives 43,013 at 40. The block is therefore about 14% below 50,000 instances,
 and no logic is added to reach that figure. The locked ceiling is 100,000
 cells.
 
-The measured counts of the build of commit 8be0995 (run 41 in runs/) are
+The measured counts of the build of commit 01995d3 (run 42 in runs/) are
 listed below. The ``logic_cells`` and ``synth_cells`` figures are those of
 sign-off's size check in that build's recorded run. The split of the final
 database is printed by ``scripts/cell_counts.tcl`` from

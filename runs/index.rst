@@ -161,4 +161,10 @@ Run   Stage reached           Setup WNS    TNS        Hold WNS    Overflow  DRC 
       clock sinks); release
       1.4, SIGNOFF PASS,
       every own check passes
+42    one make signoff of     +15.29 ps    0          +10.24 ps   0         0 router,   14,656      closure.rst,
+      01995d3 in a fresh                                                    deck pass               signoff.csv
+      clone; equal to run
+      41; release 1.5,
+      SIGNOFF PASS, every
+      own check passes
 ====  ======================  ===========  =========  ==========  ========  ==========  ==========  ==============================

@@ -4,32 +4,32 @@ Putty-RBT is the render-barrier and surface-state tracker on each die of a four-
 
 ![Routed block](runs/layout.png)
 
-The picture shows the placement of the routed block of release 1.4 (build of 8be0995): logic, hold buffers, clock tree and repair buffers by colour, the macros by name, the four bank-pair channels and the hot-spot region east of the bank array (scripts/layout_png.py).
+The picture shows the placement of the routed block of release 1.5 (build of 01995d3, run 42): logic, hold buffers, clock tree and repair buffers by colour, the macros by name, the four bank-pair channels and the hot-spot region east of the bank array (scripts/layout_png.py).
 
 ## Status
 
-Release 1.4 is commit 8af02a9, and it is **signed off**: `signoff run signoff/rbt.toml --release` on its build ends SIGNOFF PASS (29 checks pass, the lock compared; frozen, antenna, rebuilt, levels and faults have nothing to judge), and every own check of the project passes on the same final database (four-state, scan_shift, clock_tree, vt_share, outline, power_ratio). Its RTL differs from release 1.3's: the debug reads (TABLE_LO and RECORD0) now wait a bounded time under any traffic, and the register bridge holds across a core reset of any length (specification section 15). The build is of 8be0995 (run 41): `make signoff` of 81ffeb2 in a fresh clone with an empty build folder made every stage through the final one in 2 h 6 min at 8 threads, and the swap and final stages were made again for 85edb51 and 8be0995 in clones that copied its stages, since the commits between change no input of the earlier stages. 85edb51 mends four pins a few ps over the slew limit and 8be0995 the latest clock arrival at SS (356 ps against 350 on the build of 85edb51), both in the swap stage by threshold-voltage swaps. The `--record` run of the build (SIGNOFF PASS, 27 checks) wrote runs/signoff.csv. Release 1.3 (f8f15f9) and the earlier ones are superseded.
+Release 1.5 is commit 01995d3, and it is **signed off**: one `make signoff` of 01995d3 in a fresh clone with an empty build folder (run 42, 2 h 30 min at 8 threads) ended with status 0: its sign-off run gives SIGNOFF PASS (28 checks), and every own check of the project passes on the same final database (four-state, scan_shift, clock_tree, vt_share, outline, power_ratio). `signoff run signoff/rbt.toml --release` on that build ends SIGNOFF PASS (29 checks pass, the lock compared; frozen, antenna, rebuilt, levels and faults have nothing to judge), and its `--record` run (SIGNOFF PASS, 27 checks) wrote runs/signoff.csv. The RTL bounds the wait of the debug reads (TABLE_LO and RECORD0) under any traffic and holds the register bridge across a core reset of any length (specification section 15). Release 1.4 (8af02a9) and the earlier ones are superseded.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| lookups and notifications per 1000 cycles (`+test=workload`) | at least 990 | 1000 and 1000 | release run, 8af02a9 |
-| bench, gate simulation, coverage, mutants | pass | pass; mutants 28 of 30 caught (2 argued unreachable in doc/testbench.rst), coverage with one exclusion | release run, 8af02a9 |
-| equivalence, RTL match, crossings, structure | pass | pass | release run, 8af02a9 |
-| control outputs known after reset (four-state) | all | 11 of 11 | `scripts/check_xprop.sh`, build of 8be0995 |
+| lookups and notifications per 1000 cycles (`+test=workload`) | at least 990 | 1000 and 1000 | release run, 01995d3 |
+| bench, gate simulation, coverage, mutants | pass | pass; mutants 28 of 30 caught (2 argued unreachable in doc/testbench.rst), coverage with one exclusion | release run, 01995d3 |
+| equivalence, RTL match, crossings, structure | pass | pass | release run, 01995d3 |
+| control outputs known after reset (four-state) | all | 11 of 11 | `scripts/check_xprop.sh`, build of 01995d3 |
 | about 50,000 instances, SB_DEPTH 24 to 40 | nearest to 50,000 | 43,013 logic cells at depth 40, the largest accepted; 57,229 final standard cells | release run size check; doc/specification.rst section 13 |
 | twelve SRAM macros | 12 | 12 | release run, macros |
 | setup at SS with OCV, core 850 MHz, fabric 500 MHz | at least 0 | +15.3 ps at SS (func), +106.1 ps at TT, +154.0 ps at FF | release run, slack |
 | hold at SS, TT and FF, both modes | at least 0 | +10.2 ps at FF (both modes), +18.1 ps at TT, +19.2 ps at SS | release run, slack |
 | slew, capacitance | at most 0.32 ns, Liberty | met | release run, electrical |
 | port budgets and port-register skew | per interface | met; port skew 38.5 ps | release run, sdc, constrained, clocks |
-| core insertion and skew, every corner | latest at most 350 ps, spread at most 80 ps | latest 345 ps, spread 67 ps at SS; 268 and 63 ps at TT; 225 and 62 ps at FF | `scripts/checks/clock_tree` on the final database with sign-off's SPEF, build of 8be0995 |
-| full scan in eight balanced chains, 100 MHz shift | 8 chains within one flop | 8 chains of 1,192 and 1,193 flops (9,539), 0 of 20,629 bits wrong | `scripts/checks/scan_shift`, build of 8be0995 |
+| core insertion and skew, every corner | latest at most 350 ps, spread at most 80 ps | latest 345 ps, spread 67 ps at SS; 268 and 63 ps at TT; 225 and 62 ps at FF | `scripts/checks/clock_tree` on the final database with sign-off's SPEF, build of 01995d3 |
+| full scan in eight balanced chains, 100 MHz shift | 8 chains within one flop | 8 chains of 1,192 and 1,193 flops (9,539), 0 of 20,629 bits wrong | `scripts/checks/scan_shift`, build of 01995d3 |
 | outline | 1.4 to 1, 52% at start, at most 25,000 um2 | 1.4000, 51.83%, 24,705 um2 | `scripts/checks/outline`, release run goals |
 | signals on M1 to M7, power on M8 and M9 | pass | pass | release run, routing |
 | routing, LVS, DRC | pass | pass | release run, routing, lvs, drc |
 | static IR drop at the steady virus power | at most 2.4% per rail | 1.91% VDD (12.04 mV), 1.60% VSS (10.08 mV) at 78.06 mW | release run, ir, power (doc/ir_report.rst) |
-| SLVT share | at most 35% | 0.7% | `scripts/checks/vt_share`, build of 8be0995 |
-| virus to workload standard-cell power | at least 1.20 | 1.462 | `scripts/checks/power_ratio`, build of 8be0995 |
+| SLVT share | at most 35% | 0.7% | `scripts/checks/vt_share`, build of 01995d3 |
+| virus to workload standard-cell power | at least 1.20 | 1.462 | `scripts/checks/power_ratio`, build of 01995d3 |
 
 signoff/pending is empty. Open and known:
 - The clock_tree margin is small: 5 ps on the latest arrival at SS, after the swap stage's clock swaps.
@@ -57,7 +57,7 @@ The specification, interface, integration notes, pin order, virus IR report, des
 | `make early floorplan-check` | early sign-off of the chained database, floorplan check and its bad case |
 | `make gds` | the flow to the routed, repaired database and GDS |
 | `make views` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC per mode into build/views/, and the pin order |
-| `make signoff` | the flow to GDS, the views, the full `signoff` run, the four-state check and the project's own checks (outside CI; 6 h 34 min at 8 threads in run 40, 2 h 6 min to the final stage in run 41) |
+| `make signoff` | the flow to GDS, the views, the full `signoff` run, the four-state check and the project's own checks (outside CI; 2 h 30 min at 8 threads in run 42) |
 | `bash scripts/checks/selftest.sh` | each own check on its bad input, which it must fail |
 | `make model` | the Murphi models (outside CI) |
 
