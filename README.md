@@ -34,7 +34,7 @@ Release 1.5 is commit 01995d3, and it is **signed off**: one `make signoff` of 0
 signoff/pending is empty. Open and known:
 - The clock_tree margin is small: 5 ps on the latest arrival at SS, after the swap stage's clock swaps.
 - The register path sections of the bench leave some rules unchecked: ID and BRIDGE are not checked for zero wait states, the access bounds are checked only at the nominal clocks, and that no access made before a core reset is performed after it is checked only through TABLE_INDEX writes (the testbench document, register path).
-- The LEF abstract obstructs M1 to M9 (the block's M8 and M9 mesh), and the Liberty models carry no OCV and only the latest clock-to-output arc (runs/views.rst). `make views` built and checked this build's views, with the model comparison (OCV up to 40.0 ps of setup and 25.0 ps of hold at SS; earliest clock to output up to 407.8 ps late at SS); the views record itself describes release 1.3's views.
+- The LEF abstract obstructs M1 to M9 (the block's M8 and M9 mesh), and the Liberty models carry no OCV and only the latest clock-to-output arc, so a top that reads them is optimistic by up to 40.0 ps of setup and 25.0 ps of hold at the inputs and up to 407.8 ps of hold at the outputs at SS (runs/views.rst). `make views` built and checked this build's views, and `make views_check_cases` saw every view check reject its bad input on them.
 - Sign-off adds the specification's macro budget to each fakeram's own Liberty power (56.3 mW of macros against the specification's 27.2 mW), the more severe reading; the IR figure is met with it. The M7 straps over the hot spot stand at the core's pitch, not doubled as the plan had it; IR is met without them.
 - The functional ECO round's reroute can leave slews a few ps over the limit, and the swap stage then swaps their drivers to SLVT; a net that such a swap cannot mend would stay a miss. Two port buffers of constant L2 request bits stand about 180 um from their pins.
 - The ECO round's hold repair runs before its detailed route, so a new wire can leave a small hold miss for the next round (run 39a); the swap stage repairs no hold and takes its clock swaps back if hold at FF falls below 2 ps.
